@@ -1,0 +1,215 @@
+Design review
+=============
+
+The plan of the schedule engine was reviewed against its requirements before
+design work started, by reading and arithmetic only. A second review of the
+plan followed and added cases S1 to S4. Each row gives the failing case, its
+severity, the fix now in the specification, and the bench run, assertion,
+script or sign-off check that covers it. Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With 3, 5 or 6 engines the last pass builds slot 64 or 65, whose
+       all-invalid write would land on slot 0 or 1.
+     - high
+     - A slot of 64 or more makes no grant and no store write.
+     - RTL assertion in ``engine_chain``. Unit bench of the chain at 3 to 6
+       engines. ``uniform``.
+   * - R2
+     - A pulse one cycle after the counter wraps, or a pulse two cycles long,
+       hands the reader a stale half that is still marked complete.
+     - high
+     - Written bits per slot, cleared on delivery and when the half is handed
+       to a writer. Boundaries on the rising edge. Counter holds at 2,047.
+       Free-running only after 2,064 cycles without a pulse.
+     - ``pulses`` (2,049-cycle spacing, two-cycle pulse, every permutation
+       checked against the model).
+   * - R3
+     - An early pulse stops a schedule after rows were decremented, and none of
+       those slots is output. Later slots are cut off with no trace.
+     - high
+     - The pass in progress finishes, finished slots are delivered, and status
+       counts overruns, short epochs, cut-off slots and cut-off grants.
+     - ``pulses`` (pulses at 1,000 and 1,500 cycles and in the last write-back,
+       conservation with ``CUT_GRANTS``).
+   * - R4
+     - A gated register group misses its synchronous reset and drives X.
+     - high
+     - The clock gate wrapper opens the gate in reset. Valid, ready, state and
+       counter flops are not gated.
+     - Four-state Icarus run after reset. Sign-off ``gatesim`` from random
+       starts and from all ones.
+   * - R5
+     - A 64-bit mask written as two ring frames crosses half-written.
+     - high
+     - Staging registers and a ``COMMIT`` register that copies them in one ring
+       cycle.
+     - ``config`` (mask words written around a boundary, each epoch obeys one
+       whole mask).
+   * - R6
+     - A residue stays in a set that is scheduled only every other epoch.
+     - medium
+     - The last pass folds the residue into the accumulating set.
+     - ``residue`` (200 slots give 64, 64, 64, 8 in consecutive epochs).
+   * - R7
+     - Drop on the grid is over 3% with one feed point per bump.
+     - high
+     - Each bump is fed over its 16 um pad on the M9 straps. Strap pitch set
+       from the drop map.
+     - Sign-off ``ir`` on the placed and on the routed design.
+   * - R8
+     - SRAM clock pins on a register leaf slow and skew the port registers.
+     - medium
+     - Own gated drivers for the macro clock pins, balanced to the tree.
+     - Sign-off ``clocks``.
+   * - R9
+     - The far arm cannot hold a stacked bank pair, and the cell estimate has
+       no hold buffers.
+     - medium
+     - Single macros in the far arm. Halos and hold-buffer room in the area
+       budget.
+     - ``make check-floorplan`` in CI, and the bank distance table of the
+       floorplan note.
+   * - R10
+     - A reset of one domain corrupts bundled data being captured.
+     - medium
+     - Held data without reset, loaded only at the start of a round. Resets act
+       on request, acknowledge and state.
+     - RTL assertion in both crossings. ``resets`` (each reset at each cycle of
+       a round).
+   * - R11
+     - After reset the counter runs while the banks are cleared, and random
+       memory contents are granted.
+     - medium
+     - The counter holds and pulses are ignored until the sweep ends.
+     - ``resets`` (random memories, no reports, no grant in three epochs).
+       Sign-off ``gatesim`` from all ones.
+   * - R12
+     - The ring misses a short core reset or reports old status as taken.
+     - medium
+     - Core ready in the status bundle, status reads not taken until it is
+       set, ``rst_n`` at least 32 cycles.
+     - ``resets`` (status read every ring cycle after the core reset).
+   * - R13
+     - The ring node leaves reset inside a frame, splits a gapped frame or
+       tears a counter read.
+     - medium
+     - Wait for an idle cycle. A frame is exactly seven bytes. Writes after the
+       frame ends. Reads take a snapshot at the address byte.
+     - ``ring``.
+   * - R14
+     - Same-word updates meet in the read-modify-write pipeline, or an update
+       lands after its set was read.
+     - medium
+     - Forwarding by set and address. The set is fixed at the grant. The first
+       row read follows the last ingest write.
+     - ``ingest`` (distances 1 to 4). ``workload`` (updates across every
+       boundary). Macro model assertion.
+   * - R15
+     - The kit's macro models have wrong ports and OR their writes, and hide
+       the read-write hazard.
+     - medium
+     - Own macro models with the LEF's pins and an assertion on a read and a
+       write of one address at one edge.
+     - Every bench run. The assertion is seen to fire once on a planted
+       conflict in the models' unit test.
+   * - R16
+     - ``test_mode`` has no function, and after scan the outputs can show a
+       transfer.
+     - low
+     - ``test_mode`` bypasses the reset synchronizers and holds ``sch_valid``,
+       ``dem_ready`` and ``ring_out_valid`` low. Exit sequence specified.
+     - Scan shift simulation through every chain, ending with the exit
+       sequence.
+   * - R17
+     - The counter phase after reset makes the first pulse a false overrun.
+     - low
+     - The sequencer waits for the first pulse.
+     - ``resets`` (overrun count stays 0).
+   * - R18
+     - The ``dem_ready`` rule of the plan does not match a two-entry buffer.
+     - low
+     - The interface description gives the exact rule.
+     - ``ingest`` (four lanes on one bank pair, ready checked every cycle).
+   * - R19
+     - The reader half toggles one cycle early and repeats the old slot 0.
+     - medium
+     - The half changes at the boundary edge, and the slot address is formed
+       from it.
+     - ``exact`` (different demand in consecutive epochs, slot 0 checked).
+   * - R20
+     - The group 7 write of a pass takes the slot of the next pass's row.
+     - medium
+     - Slot and half are captured with the group.
+     - ``exact`` and ``uniform``. RTL assertion on the write address.
+   * - R21
+     - Counted from the pulse at the port, the output path takes 6 cycles.
+     - medium
+     - The latency counts from the sampling edge, and the read address of each
+       slot is formed one cycle early. 4 cycles.
+     - Every bench run measures the latency at the pins.
+   * - R22
+     - The engine pick misses the cycle with the threshold compare inside it.
+     - high
+     - Threshold results carried with the row. SLVT in the engines within the
+       35% cap.
+     - Placed timing at SS. SLVT share script.
+   * - R23
+     - Free-running macro clocks cost 157 mW and 6% drop.
+     - high
+     - Each macro clock pin is gated by its own enable.
+     - Sign-off ``power`` and ``ir``.
+   * - R24
+     - The cell estimate is too low for the outline.
+     - medium
+     - The outline is taken from the synthesized area at RTL freeze.
+     - Area figures in the run table.
+   * - R25
+     - The region table left stacked pairs in the far arm and the sequencer
+       unplaced.
+     - medium
+     - A packing with coordinates in the floorplan script.
+     - ``make check-floorplan`` and the placed layout picture.
+   * - R26
+     - Synthesis maps the two-half find-first to a linear chain.
+     - medium
+     - The RTL writes the prefix in log-depth form.
+     - Placed timing at SS.
+   * - S1
+     - An overrun boundary applies a new mask and thresholds to a pass that
+       is still running, so a freed slot gets bulk grants from the old
+       schedule.
+     - high
+     - Configuration is sampled at the boundary and loaded when the schedule
+       starts. Mask, thresholds, enable and half belong to one schedule.
+     - ``pulses`` and ``config`` (commit near an overrun boundary).
+   * - S2
+     - A late pulse after the counter wraps outputs slot 0 twice or swaps the
+       reader half twice.
+     - high
+     - The counter holds at 2,047 without a slot boundary. The half toggles
+       only at taken boundaries. Realignment restarts the counter without a
+       second slot 0.
+     - ``pulses`` (pulses at 2,049 and 2,053, missing pulse and realign).
+   * - S3
+     - An unwritten slot gives no strobe, so the crossbar keeps an older
+       permutation through a reserved slot.
+     - medium
+     - Every slot boundary strobes ``sch_valid``, with an all-invalid
+       permutation for an unwritten slot.
+     - ``pulses`` and ``config`` (strobe at every boundary).
+   * - S4
+     - The enlarged outline leaves out hold buffers and repeaters.
+     - medium
+     - The outline is sized from the synthesized area plus 1,250 um2 of hold
+       buffers and 400 um2 of repeaters, at 52%.
+     - Outline derivation in the specification and the run table.
