@@ -18,7 +18,7 @@ Parameters
      - default
      - meaning
    * - ``ENGINES``
-     - 4
+     - 5
      - number of matching engines (4 to 6 meet the schedule-time target)
    * - ``RING_NODE``
      - 0

@@ -205,7 +205,9 @@ status reports.
      - 11
      - 721
 
-The target is at most 1,400 cycles, so ``ENGINES`` must be 4 or more.
+The target is at most 1,400 cycles, so ``ENGINES`` must be 4 or more. The
+block is built with 5 engines, the count whose first synthesis came nearest to
+the planned 50,000 cells (51,077), so a schedule takes 848 cycles.
 
 A row is written back ``E + 5`` cycles after its address is loaded, long before
 the next pass reads it 64 cycles after the first read.

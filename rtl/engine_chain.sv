@@ -1,7 +1,7 @@
 // Matching engine chain
 
 module engine_chain #(
-  parameter int ENGINES = 4
+  parameter int ENGINES = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

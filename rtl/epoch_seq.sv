@@ -1,7 +1,7 @@
 // Epoch sequencer
 
 module epoch_seq #(
-  parameter int ENGINES = 4
+  parameter int ENGINES = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,7 +1,7 @@
 // Schedule engine
 
 module sched #(
-  parameter int ENGINES   = 4,
+  parameter int ENGINES   = 5,
   parameter int RING_NODE = 0
 ) (
   input  logic         clk,
