@@ -68,9 +68,19 @@ module cfg_cdc (
   end
 
   // Check the bundled data
+  // Copies of the previous cycle are kept for the assertion alone, so that
+  // four-state simulators without $past can run it.
+  logic         req_before;
+  logic [128:0] held_before;
+
   always_ff @(posedge ring_clk) begin
-    if (ring_rst_n && $past(req)) begin
-      assert (held_config == $past(held_config))
+    req_before  <= req;
+    held_before <= held_config;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst_n && req_before) begin
+      assert (held_config == held_before)
         else $error("cfg_cdc: held configuration changed while the request was high");
     end
   end

@@ -13,9 +13,12 @@ module engine_chain #(
   input  logic         in_fold,
   input  logic         in_set,
   input  logic [511:0] in_demand,
+  input  logic [7:0]   in_threshold,
+  input  logic [6:0]   in_slot,
+  input  logic [5:0]   in_start,
+  input  logic         in_reserved,
   input  logic         cfg_enable,
   input  logic [63:0]  cfg_mask,
-  input  logic [63:0]  cfg_thresholds,
   input  logic         cfg_half,
   output logic         out_valid,
   output logic [5:0]   out_src,
@@ -32,8 +35,6 @@ module engine_chain #(
 
   localparam int PASSES = (64 + ENGINES - 1) / ENGINES;
 
-  logic [2:0]   pass_index;
-  logic [7:0]   threshold_raw;
   logic [7:0]   threshold;
   logic [6:0]   first_slot;
   logic [5:0]   start_index;
@@ -70,15 +71,11 @@ module engine_chain #(
   logic [3:0]   bus_grants;
   logic         bus_clk;
 
-  // Pass threshold, at least 1
-  assign pass_index    = in_pass > 5'd7 ? 3'd7 : in_pass[2:0];
-  assign threshold_raw = cfg_thresholds[8*pass_index +: 8];
-  assign threshold     = threshold_raw == 8'd0 ? 8'd1 : threshold_raw;
-
-  // Slot of engine 0 and its start mask
-  assign first_slot     = 7'(in_pass) * 7'(ENGINES);
-  assign start_index    = in_src + first_slot[5:0];
-  assign first_reserved = first_slot[6] | cfg_mask[first_slot[5:0]] | ~cfg_enable;
+  // Pass threshold, slot and start of engine 0, selected one stage ahead
+  assign threshold      = in_threshold;
+  assign first_slot     = in_slot;
+  assign start_index    = in_start;
+  assign first_reserved = in_reserved;
 
   // Threshold flags of the incoming row
   always_comb begin

@@ -81,6 +81,13 @@ module sched #(
   logic [2:0]   tag_first;
   logic [2:0]   tag_fold;
   logic [2:0]   tag_set;
+  logic [2:0]   pass_index;
+  logic [7:0]   pass_threshold;
+  logic [6:0]   pass_slot;
+  logic [7:0]   tag_threshold [3];
+  logic [6:0]   tag_slot      [3];
+  logic [5:0]   tag_start     [3];
+  logic [2:0]   tag_reserved;
 
   logic         chain_valid;
   logic [5:0]   chain_src;
@@ -191,15 +198,28 @@ module sched #(
       tag_valid <= {tag_valid[1:0], row_valid};
   end
 
+  // Select the pass threshold and the first engine's slot here, so that the
+  // station cycle holds only the threshold compare
+  assign pass_index     = row_pass > 5'd7 ? 3'd7 : row_pass[2:0];
+  assign pass_threshold = sch_thresholds[8*pass_index +: 8] == 8'd0 ? 8'd1 : sch_thresholds[8*pass_index +: 8];
+  assign pass_slot      = 7'(row_pass) * 7'(ENGINES);
+
   always_ff @(posedge clk) begin
-    tag_src[0]  <= row_addr;
-    tag_pass[0] <= row_pass;
-    tag_first   <= {tag_first[1:0], row_first};
-    tag_fold    <= {tag_fold[1:0], row_fold};
-    tag_set     <= {tag_set[1:0], row_set};
+    tag_src[0]       <= row_addr;
+    tag_pass[0]      <= row_pass;
+    tag_threshold[0] <= pass_threshold;
+    tag_slot[0]      <= pass_slot;
+    tag_start[0]     <= row_addr + pass_slot[5:0];
+    tag_first        <= {tag_first[1:0], row_first};
+    tag_fold         <= {tag_fold[1:0], row_fold};
+    tag_set          <= {tag_set[1:0], row_set};
+    tag_reserved     <= {tag_reserved[1:0], pass_slot[6] | sch_mask[pass_slot[5:0]] | ~sch_enable};
     for (int stage = 1; stage < 3; stage++) begin
-      tag_src[stage]  <= tag_src[stage-1];
-      tag_pass[stage] <= tag_pass[stage-1];
+      tag_src[stage]       <= tag_src[stage-1];
+      tag_pass[stage]      <= tag_pass[stage-1];
+      tag_threshold[stage] <= tag_threshold[stage-1];
+      tag_slot[stage]      <= tag_slot[stage-1];
+      tag_start[stage]     <= tag_start[stage-1];
     end
   end
 
@@ -257,9 +277,12 @@ module sched #(
     .in_fold         (tag_fold[2]),
     .in_set          (tag_set[2]),
     .in_demand       (station_demand),
+    .in_threshold    (tag_threshold[2]),
+    .in_slot         (tag_slot[2]),
+    .in_start        (tag_start[2]),
+    .in_reserved     (tag_reserved[2]),
     .cfg_enable      (sch_enable),
     .cfg_mask        (sch_mask),
-    .cfg_thresholds  (sch_thresholds),
     .cfg_half        (sch_half),
     .out_valid       (chain_valid),
     .out_src         (chain_src),

@@ -76,9 +76,19 @@ module status_cdc (
   end
 
   // Check the bundled data
+  // Copies of the previous cycle are kept for the assertion alone, so that
+  // four-state simulators without $past can run it.
+  logic         req_before;
+  logic [112:0] held_before;
+
   always_ff @(posedge clk) begin
-    if (rst_n && $past(req)) begin
-      assert (held_status == $past(held_status))
+    req_before  <= req;
+    held_before <= held_status;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && req_before) begin
+      assert (held_status == held_before)
         else $error("status_cdc: held status changed while the request was high");
     end
   end

@@ -29,6 +29,12 @@ module engine_chain_tb #(
   logic [63:0]  cfg_mask = '0;
   logic [63:0]  cfg_thresholds = '0;
   logic         cfg_half = 1'b0;
+  logic [2:0]   pass_index;
+  logic [7:0]   raw_threshold;
+  logic [7:0]   in_threshold;
+  logic [6:0]   in_slot;
+  logic [5:0]   in_start;
+  logic         in_reserved;
   logic         out_valid;
   logic [5:0]   out_src;
   logic         out_fold;
@@ -59,6 +65,14 @@ module engine_chain_tb #(
   int          grants_seen = 0;
   logic [31:0] random_state = 32'h1234_5678;
 
+  // Station tags, as the top selects them
+  assign pass_index    = in_pass > 5'd7 ? 3'd7 : in_pass[2:0];
+  assign raw_threshold = cfg_thresholds[8*pass_index +: 8];
+  assign in_threshold  = raw_threshold == 8'd0 ? 8'd1 : raw_threshold;
+  assign in_slot       = 7'(in_pass) * 7'(ENGINES);
+  assign in_start      = in_src + in_slot[5:0];
+  assign in_reserved   = in_slot[6] | cfg_mask[in_slot[5:0]] | ~cfg_enable;
+
   engine_chain #(
     .ENGINES (ENGINES)
   ) dut (
@@ -72,9 +86,12 @@ module engine_chain_tb #(
     .in_fold         (in_fold),
     .in_set          (in_set),
     .in_demand       (in_demand),
+    .in_threshold    (in_threshold),
+    .in_slot         (in_slot),
+    .in_start        (in_start),
+    .in_reserved     (in_reserved),
     .cfg_enable      (cfg_enable),
     .cfg_mask        (cfg_mask),
-    .cfg_thresholds  (cfg_thresholds),
     .cfg_half        (cfg_half),
     .out_valid       (out_valid),
     .out_src         (out_src),
