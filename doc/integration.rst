@@ -11,7 +11,7 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed database into
-``build/sched/views``.
+``build/views``.
 
 .. list-table::
    :header-rows: 1

@@ -548,6 +548,61 @@ Sizes
 
 The outline is derived in `Floorplan`_ from the first synthesized area.
 
+Derived sizes and margins
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - standard-cell area
+     - first synthesis with 5 engines, 51,284 cells
+     - 7,418 um2
+   * - area to place
+     - cells + 1,250 um2 of macro hold buffers + 400 um2 of repeaters +
+       5,992 um2 of macros
+     - 15,060 um2
+   * - L-shaped core
+     - area to place / 0.52
+     - 28,962 um2
+   * - bounding box
+     - L / 0.82, since the notch takes 0.40 x 0.45 of it, at 3:2
+     - 230.256 x 153.360 um core, on the 0.432 um column and 2.16 um row
+       grids
+   * - die
+     - core + 0.54 um on each side, for the edge rails' vias
+     - 231.336 x 154.440 um
+   * - notch
+     - 40% of the width by 45% of the height, snapped to the same grids
+     - 92.556 x 69.660 um
+   * - row read latency
+     - address register, macro, capture, station, engine 0
+     - 4 cycles (limit 5)
+   * - output latency
+     - from the pulse's sampling edge: counter, read address, macro,
+       capture, output register
+     - 4 cycles (limit 5)
+   * - schedule time
+     - ``64 P + 11 + E`` with ``P = 13``, ``E = 5``
+     - 848 cycles (limit 1,400)
+   * - input time inside the block, ``dem_*``
+     - 1,176 - 640 ps budget - 35 ps uncertainty
+     - 501 ps to the first register
+   * - output time inside the block, ``sch_*``
+     - 1,176 - 470 ps budget - 35 ps uncertainty
+     - 671 ps from the clock pin
+   * - macro power added for the drop analysis
+     - 16 x 1.5 mW + 8 x 2.5 mW
+     - 44 mW
+   * - drop limit
+     - 3% of 0.70 V at the typical corner of the power analysis
+     - 21 mV on each rail
+
+The outline follows the area of the first synthesis and is fixed at RTL
+freeze.
+
 Floorplan
 ---------
 

@@ -2,9 +2,13 @@ include = "signoff/sched.limits.toml"
 design = "design.json"
 patience = 4
 
+# A stage database can stand in for the final one: -D odb=build/sched/3_place.odb
+[vars]
+odb = "build/sched/final/6_final.odb"
+
 [files]
 synth = "build/sched/synth/1_synth.v"
-odb = "build/sched/final/6_final.odb"
+odb = "$odb"
 gds = "build/sched/final/6_final.gds"
 
 # Own models with the LEF's pins
@@ -37,6 +41,9 @@ name = "*"
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+[power]
+mode = "func"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -196,6 +196,16 @@ if {[dict size $second_stages] > 0} {
   error "synchronizer stages without a first stage in the chains: [dict values $second_stages]"
 }
 
+# Rename the nets that kept a scan port's name after stitching
+# A tie net that still feeds other pins keeps the name of the port it drove,
+# and write_verilog would then join it to that port.
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    $net rename "[string map {\[ _ \] {}} [$net getName]]_tie"
+  }
+}
+
 # Stop on any endpoint that the constraints leave open
 estimate_parasitics -placement
 utl::teeStringBegin

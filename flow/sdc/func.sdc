@@ -15,7 +15,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# Timing models are written without a driver on the clock ports, which
+# would otherwise count into every arc of the model.
+if {!([info exists ::timing_model] && $::timing_model)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+}
 set_load 4 [all_outputs]
 
 # On-chip variation

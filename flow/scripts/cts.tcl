@@ -1,0 +1,76 @@
+# Clock tree of sched
+
+source flow/scripts/libraries.tcl
+set build build/sched
+if {[info exists ::env(BUILD)]} {
+  set build $::env(BUILD)
+}
+read_db $build/3_place.odb
+source $platform/setRC.tcl
+source flow/scripts/procedures.tcl
+file mkdir $build/reports
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+read_sdc flow/sdc/flow.sdc
+
+# Estimate clock wires on M5
+# The platform gives clock nets 51 ohm/um, almost three times M5's, which
+# makes the tree builder add levels that the routed tree does not need.
+set_wire_rc -clock -layer M5
+
+# Upsize the clock gates to LVT x5
+# The RTL's ICGx1 gives the macro clock pins (25 fF each) over 300 ps of slew
+# and breaks the gate's own slew limit. The larger gate also takes about 50 ps
+# off the insertion delay of the gated branches.
+set block [ord::get_db_block]
+set gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate
+    incr upsized
+  }
+}
+puts "Clock gates: $upsized upsized to [$gate getName]"
+
+# Build both trees from LVT buffers
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -balance_levels \
+  -repair_clock_nets \
+  -apply_ndr none
+detailed_placement
+check_placement
+write_db $build/4_1_cts.odb
+
+# Time against the built tree
+# The port budgets count from the mean arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc flow/sdc/flow.sdc
+estimate_parasitics -placement
+report_clock_tree $build/reports/4_clock_tree_before_repair.rpt
+
+# Repair slew, then setup, then hold at both corners
+repair_design
+repair_timing -setup -repair_tns 100
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 15
+detailed_placement
+optimize_mirroring
+check_placement
+
+global_connect
+write_db $build/4_cts.odb
+
+# Report the tree and timing
+estimate_parasitics -placement
+report_clock_tree $build/reports/4_clock_tree.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
+  > $build/reports/4_setup_slow.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > $build/reports/4_hold_fast.rpt
+report_checks -corner slow -path_delay min -group_path_count 20 -digits 1 > $build/reports/4_hold_slow.rpt
+report_stage_timing cts
+report_design_area

@@ -1,0 +1,79 @@
+# Timing ECO of sched
+
+source flow/scripts/libraries.tcl
+set build build/sched
+if {[info exists ::env(BUILD)]} {
+  set build $::env(BUILD)
+}
+read_db $build/5_route.odb
+source $platform/setRC.tcl
+source flow/scripts/procedures.tcl
+source flow/scripts/routing.tcl
+file mkdir $build/reports
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set ::clock_tree_built 1
+read_sdc flow/sdc/flow.sdc
+
+# Time the extracted wires
+extract_routed
+report_stage_timing eco_start
+set block [ord::get_db_block]
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "ECO: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
+  [expr {1e12 * $setup}] [expr {1e12 * $hold}] $electrical]
+
+if {$setup < 0 || $hold < 0 || $electrical > 0} {
+  # Note each cell's master and place, to find the nets that the repair touches
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+
+  # Repair on the extracted parasitics, then legalize the new and resized cells
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100
+  unset_dont_use {HB*xp67_ASAP7_75t_*}
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  check_placement
+
+  # Drop the wires of every net on a new, moved or resized cell
+  # Their old wires no longer reach the pins, and the router keeps the rest.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [dict size $touched] nets rerouted"
+
+  # Let the detailed router settle local overflow
+  # Restored from a routed database, the incremental router counts the detailed
+  # wires and the old guides together and reports congestion that is not there.
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_eco_congestion.rpt
+  route_details $build/reports/5_eco_drc.rpt
+  global_connect
+
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  report_stage_timing eco_end
+}
+
+write_db $build/5_2_eco.odb

@@ -1,0 +1,89 @@
+# sched: collective-traffic schedule engine
+
+`sched` is the scheduler of a 64-port scale-up switch. Every 2,048-cycle epoch
+it turns a 64 x 64 matrix of bulk collective demand into 64 crossbar
+permutations, one for each 32-cycle slot of the next epoch, and leaves slots
+that software reserves free for latency-sensitive traffic. It is a flat ASAP7
+block at 850 MHz with five chained matching engines, 16 demand macros and 8
+schedule-store macros on an L-shaped outline, whose notch holds the crossbar
+configuration block.
+
+![placed layout](runs/place_e5.png)
+
+The design is **not signed off**. The RTL, testbench and flow through
+placement are in place and checked. Clock tree, routing and the full sign-off
+run are open (see below).
+
+## Targets and results
+
+| target | limit | result | from |
+| --- | --- | --- | --- |
+| core clock at SS 0.63 V 100 C, 5% OCV | 1.176 ns | +71.7 ps setup with ideal clocks after placement | run `place_e5`, commit `a720790` |
+| hold at FF and SS | >= 0 | +10.1 ps (FF), +34.0 ps (SS), ideal clocks | run `place_e5` |
+| standard cells | about 50,000 | 51,284 at synthesis with 5 engines | run `place_e5` |
+| matching engines | 3 to 6 | 5 | `runs/sizing.rst` |
+| schedule time | 1,400 cycles | 848 cycles (`bench_schedule_cycles`) | bench `workload`, commit `9658544` |
+| row address to first engine | 5 cycles, equal for all banks | 4 cycles (RTL assertion in every bench run) | bench, commit `9658544` |
+| slot boundary to output pins | 5 cycles | 4 cycles, measured at the pins in every bench run | bench, commit `9658544` |
+| engine pick and free-mask update | one cycle | one cycle by construction | RTL |
+| utilization of the L at the start | 52% | 50.2% after placement (outline sized at 52% from synthesis) | run `place_e5` |
+| SLVT share | 35% of cells | 8.3% | run `place_e5` |
+| signal layers | M1 to M7 | set in the flow, not routed yet | |
+| static IR drop | 3% per rail | not run | |
+| sign-off (`signoff run`) | SIGNOFF PASS | not run in full | |
+
+Figures marked as placement timing come from ideal clocks and estimated
+wires, and the macro timing rests on the kit's typical-only register-file
+model (derated 10%), so they are estimates.
+
+## What you need
+
+The flow runs on the installed OpenROAD, OpenROAD-flow-scripts (for
+synthesis), Yosys, Verilator, Icarus Verilog and KLayout, with the ASAP7 kit
+in `$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command,
+which the project needs and configures in `signoff/sched.toml`. Only its
+SIGNOFF PASS counts as signed off.
+
+## Commands
+
+| command | what it does |
+| --- | --- |
+| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check with its bad case. `.ci/run` calls it. |
+| `make place` | synthesis, floorplan, power grid, scan and placement into `build/sched` |
+| `make early` | sign-off's early check of constraints and taps on the placed database |
+| `make check-floorplan` | holds the placed database to the floorplan and scan targets |
+| `make own-checks` | scan shift simulation, four-state simulation, SLVT share and floorplan note |
+| `make signoff` | rebuilds everything to GDS and runs the full sign-off and the own checks |
+
+`build/` is meant to be a link to a folder under `/var/cache`. Every stage
+reruns when the content of its inputs changes.
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | reference model, used by the testbench as its scoreboard |
+| `tb/` | top-level testbench and the register-file macro models |
+| `tests/` | unit benches, check benches and bad inputs for the checks |
+| `flow/` | synthesis settings, constraints by mode and the OpenROAD stages |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, design review, integration notes, floorplan note |
+| `runs/` | run table and records |
+
+## Closed and open
+
+Closed: the specification and interface description, the reference model,
+the full RTL with its assertions, the self-checking testbench (all runs pass,
+coverage passes), the engine count, constraints for both modes, and the flow
+through placement with scan, which meets setup and hold with ideal clocks.
+
+Open, each listed in `signoff/pending` where a check misses:
+
+- mutants: 23 of 30 caught (76.7%, the bar is 85%).
+- Clock tree, routing, GDS, hand-off views and the full sign-off run, which
+  have scripts under development and no result yet.
+- IR drop and power, not run.
+- The row-address-to-engine bound and the output latency hold in the
+  testbench. Their timing at the routed stage is not measured yet.
