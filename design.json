@@ -33,7 +33,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=uniform", "+test=exact +seed=3", "+test=config +seed=4", "+test=ingest +seed=5", "+test=residue", "+test=resets +seed=7", "+test=resets +seed=11 +verilator+rand+reset+2", "+test=pulses +seed=8", "+test=ring +seed=9"]
+    "plusargs": ["+test=workload", "+test=uniform", "+test=exact +seed=3", "+test=config +seed=4", "+test=ingest +seed=5", "+test=residue", "+test=resets +seed=7", "+test=resets +seed=11 +verilator+rand+reset+2", "+test=pulses +seed=8", "+test=ring +seed=9", "+test=crossing +seed=12"]
   },
   "spec": "doc/specification.rst",
   "model": "model/sched_model_pkg.sv",

@@ -417,12 +417,16 @@ Counts are 16 bits wide and wrap, except ``EPOCHS`` and ``COMMIT``, which are
 32 bits wide. Unused high bits read as 0. Status registers read the ring
 domain's copy, which a handshake round refreshes about every 100 ns, so a
 value can be up to two rounds old. The core's reset clears that copy within
-four ring cycles of the reset reaching the core. Until the core is ready
+four ring cycles of the synchronized core reset asserting, that is within
+40 ns of ``rst_n`` falling. Until the core is ready
 again, reads of the status registers are not taken.
 
 The committed set reaches the core within two handshake rounds of the commit,
 and the core samples it at each epoch boundary. A schedule therefore uses
-either the old committed set or the new one, never a mix.
+either the old committed set or the new one, never a mix. A boundary edge that
+comes less than one ring period plus two ``clk`` periods after the ring edge
+that takes the commit always uses the old set, since the bundled registers load
+only when a round starts and the request passes a two-stage synchronizer.
 
 Where requests meet
 -------------------
@@ -464,5 +468,6 @@ Test pins
 
 In ``func`` mode ``scan_en`` and ``test_mode`` must be 0. With ``test_mode``
 at 1, ``dem_ready``, ``sch_valid`` and ``ring_out_valid`` are 0 and the resets
-act straight from their pins. The exit sequence is in the specification,
+act straight from their pins. The ring node keeps forwarding and handling frames
+on ``ring_out_data`` behind the gated valid. The exit sequence is in the specification,
 *Modes and scan*.
