@@ -8,18 +8,19 @@ block at 850 MHz with five chained matching engines, 16 demand macros and 8
 schedule-store macros on an L-shaped outline, whose notch holds the crossbar
 configuration block.
 
-![placed layout](runs/place_e5.png)
+![routed layout](runs/route_e5.png)
 
 The design is **not signed off**. The RTL, testbench and flow through
-placement are in place and checked. Clock tree, routing and the full sign-off
-run are open (see below).
+placement are in place and checked, and a first run reached a routed block with
+no router violations. Hold closure, GDS, the hand-off views and the full
+sign-off run are open (see below).
 
 ## Targets and results
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, 5% OCV | 1.176 ns | +71.7 ps setup with ideal clocks after placement | run `place_e5`, commit `a720790` |
-| hold at FF and SS | >= 0 | +10.1 ps (FF), +34.0 ps (SS), ideal clocks | run `place_e5` |
+| core clock at SS 0.63 V 100 C, 5% OCV | 1.176 ns | +97.5 ps setup after detailed routing (extracted); +71.7 ps after placement with ideal clocks | runs `route_e5` and `place_e5`, RTL of commit `a720790` |
+| hold at FF and SS | >= 0 | -37.1 ps (FF) and -28.1 ps (SS) after detailed routing, before the ECO round | run `route_e5` |
 | standard cells | about 50,000 | 51,284 at synthesis with 5 engines | run `place_e5` |
 | matching engines | 3 to 6 | 5 | `runs/sizing.rst` |
 | schedule time | 1,400 cycles | 848 cycles (`bench_schedule_cycles`) | bench `workload`, commit `9658544` |
@@ -28,7 +29,8 @@ run are open (see below).
 | engine pick and free-mask update | one cycle | one cycle by construction | RTL |
 | utilization of the L at the start | 52% | 50.2% after placement (outline sized at 52% from synthesis) | run `place_e5` |
 | SLVT share | 35% of cells | 8.3% | run `place_e5` |
-| signal layers | M1 to M7 | set in the flow, not routed yet | |
+| signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 | run `route_e5` |
+| routing | no overflow, no violation | 0 overflow, 0 router violations | run `route_e5` |
 | static IR drop | 3% per rail | not run | |
 | sign-off (`signoff run`) | SIGNOFF PASS | not run in full | |
 
@@ -53,6 +55,7 @@ SIGNOFF PASS counts as signed off.
 | `make early` | sign-off's early check of constraints and taps on the placed database |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make own-checks` | scan shift simulation, four-state simulation, SLVT share and floorplan note |
+| `make route`, `make finish`, `make views` | clock tree, routing, ECO, GDS and the hand-off views |
 | `make signoff` | rebuilds everything to GDS and runs the full sign-off and the own checks |
 
 `build/` is meant to be a link to a folder under `/var/cache`. Every stage
@@ -75,15 +78,24 @@ reruns when the content of its inputs changes.
 ## Closed and open
 
 Closed: the specification and interface description, the reference model,
-the full RTL with its assertions, the self-checking testbench (all runs pass,
-coverage passes), the engine count, constraints for both modes, and the flow
-through placement with scan, which meets setup and hold with ideal clocks.
+the full RTL with its assertions, the self-checking testbench (all eleven runs
+pass, coverage passes, 26 of 30 mutants and 18 of 20 control mutants are
+caught, both at the bar), the engine count, constraints for both modes, and the
+flow through placement with scan, which meets setup and hold with ideal clocks.
 
-Open, each listed in `signoff/pending` where a check misses:
+Open:
 
-- mutants: 23 of 30 caught (76.7%, the bar is 85%).
-- Clock tree, routing, GDS, hand-off views and the full sign-off run, which
-  have scripts under development and no result yet.
-- IR drop and power, not run.
-- The row-address-to-engine bound and the output latency hold in the
-  testbench. Their timing at the routed stage is not measured yet.
+- Hold after routing (-37.1 ps at FF before the ECO round), the ECO result,
+  fill, GDS and the hand-off views. The stage scripts exist and have not yet
+  finished on a routed database.
+- The full sign-off run, and with it power and IR drop, which need a routed
+  database. An attempt on the placed database stopped, since extraction found
+  no routed net.
+- The routed run predates the RTL change that moved the pass threshold select
+  out of the first engine's cycle (commit `9658544`).
+- Clock tree quality: 117.7 ps of skew at SS on `clk`, and 76.3 ps of clock
+  slew at a macro clock pin at SS. The 60 ps limit is judged at the typical
+  corner, which was not measured.
+- The own scan shift check (`signoff/pending`) has not passed yet on a rebuilt
+  database.
+- The design is flat, so flat timing across a hierarchy does not apply.
