@@ -50,6 +50,27 @@ and clock-tree figures use estimated wires, the routed figures extracted ones.
      - 9,879 (15,871 with macros)
      - ``route_e5.rst``
 
+   * - ``power_route_e5``
+     - as ``route_e5``
+     - power and drop on the routed database
+     -
+     -
+     -
+     -
+     -
+     - 95.0 mW, 0.70% drop
+     - ``power_route_e5.rst``
+   * - ``eco_e5``
+     - as ``route_e5``
+     - ECO round, stopped
+     -
+     -
+     -
+     -
+     -
+     - segmentation fault in detailed route
+     - this table
+
 The ``route_e5`` run's RTL predates commit ``9658544``, which moved the pass
 threshold select out of the first engine's cycle. No run of the later RTL has
 reached routing yet.

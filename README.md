@@ -31,7 +31,7 @@ sign-off run are open (see below).
 | SLVT share | 35% of cells | 8.3% | run `place_e5` |
 | signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 | run `route_e5` |
 | routing | no overflow, no violation | 0 overflow, 0 router violations | run `route_e5` |
-| static IR drop | 3% per rail | not run | |
+| static IR drop | 3% per rail | 0.70% (VDD), 0.67% (VSS), fed over the M9 pin shapes, not yet over the bump pads; 95.0 mW | run `power_route_e5` |
 | sign-off (`signoff run`) | SIGNOFF PASS | not run in full | |
 
 Figures marked as placement timing come from ideal clocks and estimated
@@ -88,9 +88,12 @@ Open:
 - Hold after routing (-37.1 ps at FF before the ECO round), the ECO result,
   fill, GDS and the hand-off views. The stage scripts exist and have not yet
   finished on a routed database.
-- The full sign-off run, and with it power and IR drop, which need a routed
-  database. An attempt on the placed database stopped, since extraction found
-  no routed net.
+- The full sign-off run. Power and drop were read once on the routed database
+  (0.70% on VDD), fed over the M9 pins, not yet over the specification's bump
+  pads.
+- The ECO round stopped with a segmentation fault in detailed routing after
+  the router reported a connectivity break on net `dem_data[34]`, so
+  `make finish` has produced no final database yet.
 - The routed run predates the RTL change that moved the pass threshold select
   out of the first engine's cycle (commit `9658544`).
 - Clock tree quality: 117.7 ps of skew at SS on `clk`, and 76.3 ps of clock
