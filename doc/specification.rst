@@ -558,25 +558,25 @@ Derived sizes and margins
      - derivation
      - value
    * - standard-cell area
-     - first synthesis with 5 engines, 51,284 cells
-     - 7,418 um2
+     - synthesis of the current RTL with 5 engines, 50,505 cells
+     - 7,297 um2
    * - area to place
      - cells + 1,250 um2 of macro hold buffers + 400 um2 of repeaters +
        5,992 um2 of macros
-     - 15,060 um2
+     - 14,939 um2
    * - L-shaped core
      - area to place / 0.52
-     - 28,962 um2
+     - 28,729 um2
    * - bounding box
      - L / 0.82, since the notch takes 0.40 x 0.45 of it, at 3:2
-     - 230.256 x 153.360 um core, on the 0.432 um column and 2.16 um row
+     - 229.392 x 153.360 um core, on the 0.432 um column and 2.16 um row
        grids
    * - die
      - core + 0.54 um on each side, for the edge rails' vias
-     - 231.336 x 154.440 um
+     - 230.472 x 154.440 um
    * - notch
      - 40% of the width by 45% of the height, snapped to the same grids
-     - 92.556 x 69.660 um
+     - 92.124 x 69.660 um
    * - row read latency
      - address register, macro, capture, station, engine 0
      - 4 cycles (limit 5)
@@ -600,8 +600,9 @@ Derived sizes and margins
      - 3% of 0.70 V at the typical corner of the power analysis
      - 21 mV on each rail
 
-The outline follows the area of the first synthesis and is fixed at RTL
-freeze.
+The floorplan stage derives the outline from the synthesized area on every
+run, so it follows the RTL until RTL freeze, when the figures above become
+fixed numbers in the floorplan script.
 
 Floorplan
 ---------

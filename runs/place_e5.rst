@@ -50,3 +50,33 @@ it with the row would take the select out of the cycle.
 
 SLVT was 8.3% of the standard cells (``scripts/slvt_share.tcl``), against the
 35% limit. The clock tree, routing and sign-off were not part of this run.
+
+Fix and result
+--------------
+
+Commit ``9658544`` selects the pass threshold, the first engine's slot, start
+and reserved flag when the row address is loaded, and carries them with the
+row. The same flow in a clean clone (run ``place_ci``, commit ``78f8abc``, the
+placement step of ``.ci/run``) then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``place_e5``
+     - ``place_ci``
+   * - setup WNS at SS
+     - +71.7 ps
+     - +119.2 ps
+   * - hold WNS at FF
+     - +10.1 ps
+     - +9.2 ps
+   * - cells at synthesis
+     - 51,284
+     - 50,505
+   * - SLVT share
+     - 8.3%
+     - 5.2%
+   * - utilization of the L
+     - 50.2%
+     - 50.0%

@@ -71,6 +71,17 @@ and clock-tree figures use estimated wires, the routed figures extracted ones.
      - segmentation fault in detailed route
      - this table
 
+   * - ``place_ci``
+     - ``78f8abc``
+     - placement, ideal clocks, in a clean clone through ``.ci/run``
+     - +119.2
+     - 0
+     - +9.2
+     -
+     -
+     - 7,297 at synthesis, 50,505 cells
+     - this table
+
 The ``route_e5`` run's RTL predates commit ``9658544``, which moved the pass
 threshold select out of the first engine's cycle. No run of the later RTL has
 reached routing yet.

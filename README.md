@@ -10,6 +10,8 @@ configuration block.
 
 ![routed layout](runs/route_e5.png)
 
+Routed layout of run `route_e5`: demand macros in the west columns and the far arm, store macros along the notch.
+
 The design is **not signed off**. The RTL, testbench and flow through
 placement are in place and checked, and a first run reached a routed block with
 no router violations. Hold closure, GDS, the hand-off views and the full
@@ -19,16 +21,16 @@ sign-off run are open (see below).
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, 5% OCV | 1.176 ns | +97.5 ps setup after detailed routing (extracted); +71.7 ps after placement with ideal clocks | runs `route_e5` and `place_e5`, RTL of commit `a720790` |
+| core clock at SS 0.63 V 100 C, 5% OCV | 1.176 ns | +119.2 ps setup after placement with ideal clocks (current RTL); +97.5 ps after detailed routing of the earlier RTL | runs `place_ci` (commit `78f8abc`) and `route_e5` (RTL of `a720790`) |
 | hold at FF and SS | >= 0 | -37.1 ps (FF) and -28.1 ps (SS) after detailed routing, before the ECO round | run `route_e5` |
-| standard cells | about 50,000 | 51,284 at synthesis with 5 engines | run `place_e5` |
+| standard cells | about 50,000 | 50,505 at synthesis with 5 engines | run `place_ci` |
 | matching engines | 3 to 6 | 5 | `runs/sizing.rst` |
 | schedule time | 1,400 cycles | 848 cycles (`bench_schedule_cycles`) | bench `workload`, commit `9658544` |
 | row address to first engine | 5 cycles, equal for all banks | 4 cycles (RTL assertion in every bench run) | bench, commit `9658544` |
 | slot boundary to output pins | 5 cycles | 4 cycles, measured at the pins in every bench run | bench, commit `9658544` |
 | engine pick and free-mask update | one cycle | one cycle by construction | RTL |
-| utilization of the L at the start | 52% | 50.2% after placement (outline sized at 52% from synthesis) | run `place_e5` |
-| SLVT share | 35% of cells | 8.3% | run `place_e5` |
+| utilization of the L at the start | 52% | 50.0% after placement (outline sized at 52% from synthesis, hold buffers and repeaters) | run `place_ci` |
+| SLVT share | 35% of cells | 5.2% after placement | run `place_ci` |
 | signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 | run `route_e5` |
 | routing | no overflow, no violation | 0 overflow, 0 router violations | run `route_e5` |
 | static IR drop | 3% per rail | 0.70% (VDD), 0.67% (VSS), fed over the M9 pin shapes, not yet over the bump pads; 95.0 mW | run `power_route_e5` |
@@ -99,6 +101,7 @@ Open:
 - Clock tree quality: 117.7 ps of skew at SS on `clk`, and 76.3 ps of clock
   slew at a macro clock pin at SS. The 60 ps limit is judged at the typical
   corner, which was not measured.
-- The own scan shift check (`signoff/pending`) has not passed yet on a rebuilt
-  database.
+- The own checks pass on the placed database of run `place_ci` (scan shift
+  through all nine chains, 12,250 flops). They have not run on a final
+  netlist, since there is none yet.
 - The design is flat, so flat timing across a hierarchy does not apply.
