@@ -399,8 +399,8 @@ the synchronizers.
      - minimum length
      - what it does alone
    * - ``rst_n``
-     - 32 ``clk`` cycles (with ``clk`` running), which also covers the ring
-       domain's synchronizer
+     - 32 ``clk`` cycles (37.6 ns, 4.7 ``ring_clk`` cycles) with ``clk``
+       running, which also covers the ring domain's synchronizer
      - Clears the sequencer, the ingest buffers and pipelines, the engines,
        the written bits and the status counts, and restores the default
        configuration copy. All demand is lost. After release the clear sweep
@@ -409,7 +409,8 @@ the synchronizers.
        taken, status reads are not taken until the core is ready again. The
        next handshake round brings the ring's committed set back to the core.
    * - ``ring_rst_n``
-     - 8 ``ring_clk`` cycles (with ``ring_clk`` running)
+     - 8 ``ring_clk`` cycles (64 ns, 54 ``clk`` cycles) with ``ring_clk``
+       running
      - Clears the ring node, the staged and committed configuration (to the
        defaults) and the ring's status copy. The node neither parses nor
        forwards until it has seen an idle cycle. The core keeps running with
