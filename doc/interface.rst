@@ -168,7 +168,9 @@ registers:
    * - ``ring_in_*``, ``ring_out_*``
      - 3.2 ns input and output delay on ``ring_clk``
 
-Every input port drives one register or synchronizer. Every output comes from
+Every input port drives one register or synchronizer, except the ignored bits
+of each demand report (bits 23:22 and 31:30 of every lane), which are left
+unconnected. Every output comes from
 a register, gated only by ``test_mode`` for ``dem_ready``, ``sch_valid`` and
 ``ring_out_valid``. ``scan_out`` comes from the last flop of its chain.
 
