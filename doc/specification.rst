@@ -547,7 +547,7 @@ Sizes
    * - engine row register
      - 512 demand bits, 128 flag bits, 64 start-mask bits, row tags
 
-The outline is derived in `Floorplan`_ from the first synthesized area.
+The outline is derived below and fixed at `RTL freeze`_.
 
 Derived sizes and margins
 -------------------------
@@ -601,9 +601,34 @@ Derived sizes and margins
      - 3% of 0.70 V at the typical corner of the power analysis
      - 21 mV on each rail
 
-The floorplan stage derives the outline from the synthesized area on every
-run, so it follows the RTL until RTL freeze, when the figures above become
-fixed numbers in the floorplan script.
+RTL freeze
+----------
+
+The RTL is frozen at the RTL of commit ``9658544``. A later RTL change needs a
+reason from a report, a review row or a failing test, and the outline stays as
+below unless such a change no longer fits it.
+
+The outline is fixed from the frozen RTL's synthesized area of 7,297 um2 (run
+``place_ci``), at a starting utilization of 52% over the L. The floorplan
+script holds these numbers and stops if a new synthesis would start above 56%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - die width
+     - 230.472 um
+   * - die height
+     - 154.440 um
+   * - bounding-box area (``die_area_um2``)
+     - 35,594 um2
+   * - core
+     - 229.392 x 153.360 um, 0.54 um inside the die
+   * - notch
+     - 92.124 x 69.660 um, in the lower right corner
+   * - L-shaped core area
+     - 28,849 um2 (the core less the 91.584 x 69.120 um of notch inside it)
 
 Floorplan
 ---------

@@ -16,9 +16,13 @@ proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
-# Size the outline from the synthesized cell area
-# The L-shaped core holds the cells, 1,250 um2 of macro hold buffers, 400 um2
-# of repeaters and the macros at 52%, and the notch takes 18% of the 3:2 box.
+# The outline is fixed at RTL freeze
+# It was sized from the frozen RTL's synthesized cell area (7,297 um2, run
+# place_ci): the L-shaped core holds the cells, 1,250 um2 of macro hold
+# buffers, 400 um2 of repeaters and the macros at 52%, and the notch takes 18%
+# of the 3:2 box. The core is on the 0.432 um column and 2.16 um row grids.
+set width 229.392
+set height 153.360
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -26,10 +30,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
-set core_area [expr {($cell_area + 1250.0 + 400.0 + 5992.0) / 0.52}]
-set box_area [expr {$core_area / 0.82}]
-set width [snap [expr {sqrt($box_area * 1.5)}] 0.432]
-set height [snap [expr {$width / 1.5}] 2.16]
+set start [expr {($cell_area + 1250.0 + 400.0 + 5992.0) / (0.82 * $width * $height)}]
+puts [format "Outline: starting utilization of the L %.1f%% (sized at 52%%)" [expr {100 * $start}]]
+if {$start > 0.56} {
+  error "the synthesized area no longer fits the fixed outline at 56%"
+}
 
 # Leave a margin between the core and the die so that the edge rails get vias
 set margin 0.54
