@@ -11,7 +11,7 @@ source flow/scripts/procedures.tcl
 file mkdir $build/reports
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 read_sdc flow/sdc/flow.sdc
 
 # Estimate clock wires on M5
@@ -34,12 +34,45 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates: $upsized upsized to [$gate getName]"
 
+# Place each macro's clock gates at its clock pins
+# A gate left where the placer put it can stand 20 um away, and its wire to the
+# macro pin then breaks the clock slew limit. The tree reaches the gate instead.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {rclk wclk}} continue
+    set net [$iterm getNet]
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set gate [$driver getInst]
+      if {![string match ICG* [[$gate getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      set width [[$gate getMaster] getWidth]
+      if {$x < $middle} {
+        set x [expr {[$box xMin] - $width - 1000}]
+      } else {
+        set x [expr {[$box xMax] + 1000}]
+      }
+      $gate setLocation $x [expr {$y - 500}]
+      $gate setPlacementStatus PLACED
+      incr moved
+    }
+  }
+}
+detailed_placement
+puts "Clock gates: $moved placed at their macro clock pins"
+
 # Build both trees from LVT buffers
+# Buffers every 40 um keep long branches from depending on the wire model.
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable \
   -balance_levels \
+  -distance_between_buffers 40 \
   -repair_clock_nets \
   -apply_ndr none
 detailed_placement
