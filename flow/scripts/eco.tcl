@@ -12,13 +12,13 @@ source flow/scripts/routing.tcl
 file mkdir $build/reports
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set ::clock_tree_built 1
 read_sdc flow/sdc/flow.sdc
 
 # Time the extracted wires
-extract_routed
+extract_routed $build/reports/5_eco_start.spef
 report_stage_timing eco_start
 set block [ord::get_db_block]
 set setup [sta::worst_slack_cmd max]
@@ -72,7 +72,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   route_details $build/reports/5_eco_drc.rpt
   global_connect
 
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_routed $build/reports/5_eco_end.spef
   report_stage_timing eco_end
 }
 

@@ -27,7 +27,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $build/final/6_final.v
 # Report the final timing, clock tree and area
 set ::clock_tree_built 1
 read_sdc flow/sdc/flow.sdc
-extract_routed
+extract_routed $build/final/6_final.spef
 report_stage_timing final
 report_clock_tree $build/reports/6_clock_tree.rpt
 report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \

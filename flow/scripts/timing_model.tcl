@@ -38,8 +38,7 @@ source flow/scripts/routing.tcl
 file mkdir $views
 
 # Extract the routed wires
-extract_routed
-write_spef $views/sched_$corner.spef
+extract_routed $views/sched_$corner.spef $corner
 
 # Write the model in function mode, without drivers on the clock ports
 set ::clock_tree_built 1
