@@ -34,7 +34,7 @@ define hash
 endef
 
 .PHONY: all synth floorplan place cts route eco finish views signoff own-checks picture
-.PHONY: early check-floorplan check-floorplan-cases ci
+.PHONY: early check-floorplan check-floorplan-cases ci own-routed-checks own-routed-checks-cases
 .DELETE_ON_ERROR:
 
 all: finish views
@@ -161,11 +161,22 @@ $(BUILD)/reports/%.png: $(BUILD)/%.odb flow/scripts/picture.tcl
 picture: $(BUILD)/reports/5_route.png
 
 # The whole flow, then sign-off and the project's own checks
+# The own checks run whatever sign-off gives, and either failing fails the target.
 signoff: finish views
-	signoff run signoff/sched.toml -j $(THREADS)
-	$(MAKE) own-checks
+	status=0; \
+	signoff run signoff/sched.toml -j $(THREADS) --out build/signoff/sched || status=1; \
+	$(MAKE) -k own-checks own-routed-checks own-checks-cases own-routed-checks-cases || status=1; \
+	exit $$status
 
 include scripts/own_checks.mk
+include scripts/own_layout_checks.mk
+include scripts/own_latency.mk
+
+# Own checks that need no routed wires, and those that do
+own-checks: own-utilization own-latency
+own-checks-cases: own-case-utilization own-case-latency
+own-routed-checks: own-clock-tree
+own-routed-checks-cases: own-case-clock-tree
 
 # Landing checks, as .ci/run calls them
 # The own checks run on the placed database here, since CI stops before routing.
