@@ -79,7 +79,7 @@ Routing
      - -1,041
      - 0
      -
-   * - detailed route, extracted
+   * - detailed route, extracted (see the correction below)
      - +97.5
      - 0
      - -37.1
@@ -93,7 +93,15 @@ through two HB4xp67 hold cells of about 140 ps each. Detailed routing went from
 18,028 violations in the first iteration to 0 in about 55 minutes on 8 threads,
 with 499,368 um of signal wire on M2 to M7 and none on M1, M8 or M9.
 
-Setup read 180 ps better after extraction than at global route, so global-route
-parasitics were pessimistic for setup here and optimistic for hold. The ECO
-round on the routed database repairs the hold misses. Its result, the finished
-GDS and the sign-off run on it are not part of this record.
+Correction: the detailed-route figures above are not extracted timing. The
+stage extracted the wires into the database but never read them into timing,
+so these slacks were computed with no wire at all. The stage scripts now write
+the extraction to a SPEF and read it back at both corners (commit ``bc0e1f4``).
+Read with the extracted wires later, the same database had 136.6 ps of clock
+skew at SS, port registers 72.1 ps from the mean (window 58.8 ps), and 218.6 ps
+of slew at ``g_pair[3].u_pair.u_ram_b.u_macro/rclk``, whose clock gate stood
+24 um from the pin and was routed over 92 um of wire. The global-route figures
+stand, since they were timed on the router's wires.
+
+The ECO round on the routed database stopped (see the run table). Its result,
+the finished GDS and the sign-off run are not part of this record.
