@@ -62,7 +62,12 @@ set ::clock_tree_built [expr {$routed || $clock_tree}]
 read_sdc flow/sdc/func.sdc
 source $platform/setRC.tcl
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  source flow/scripts/routing.tcl
+  set spef build/checks/floorplan_note.spef
+  if {[info exists ::env(NOTE_OUT)]} {
+    set spef [file rootname $::env(NOTE_OUT)].spef
+  }
+  extract_routed $spef
   set parasitics "extracted wires"
 } else {
   estimate_parasitics -placement

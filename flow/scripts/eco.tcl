@@ -40,7 +40,21 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   repair_timing -setup -repair_tns 100
   unset_dont_use {HB*xp67_ASAP7_75t_*}
   repair_timing -hold -hold_margin 5
+
+  # Legalize only the new and resized cells
+  # Locking the others keeps their wires valid, so fewer nets are rerouted.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement
 
   # Drop the wires of every net on a new, moved or resized cell
