@@ -234,9 +234,11 @@ def main():
     errors = []
     chains = []
     chained = set()
+    order = []
     for chain in range(CHAINS):
         flops, inversions = design.trace(chain, errors)
         chains.append((len(flops), inversions))
+        order.extend(f"{chain} {position} {name}\n" for position, name in enumerate(flops))
         chained.update(flops)
         print(f"scan_shift: chain {chain}, {len(flops)} flops, {inversions} inversions", flush=True)
     scan_flops = [name for name, cell in design.cells.items() if cell["type"].startswith("SDFH")]
@@ -261,6 +263,8 @@ def main():
         print(f"scan_shift: {error}", flush=True)
     table = work / "chains.txt"
     table.write_text("".join(f"{chain} {length} {inversions}\n" for chain, (length, inversions) in enumerate(chains)))
+    (work / "chain_order.txt").write_text("".join(order))
+    print(f"scan_shift: chain order in {work / 'chain_order.txt'}, scan_in first", flush=True)
 
     # Build and run the testbench
     # A broken chain still gets simulated, so that every chain's result is printed.
