@@ -37,9 +37,9 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   # Repair on the extracted parasitics, then legalize the new and resized cells
   global_route -start_incremental
   repair_design
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -setup_margin 5 -repair_tns 100
   unset_dont_use {HB*xp67_ASAP7_75t_*}
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 10
 
   # Legalize only the new and resized cells
   # Locking the others keeps their wires valid, so fewer nets are rerouted.
@@ -57,8 +57,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   }
   check_placement
 
-  # Drop the wires of every net on a new, moved or resized cell
-  # Their old wires no longer reach the pins, and the router keeps the rest.
+  # Count the nets on a new, moved or resized cell
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -67,22 +66,23 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
+        dict set touched [$net getName] 1
       }
     }
   }
-  dict for {name net} $touched {
+  puts "ECO: [dict size $touched] nets on changed cells"
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_eco_congestion.rpt
+
+  # Drop every signal wire and route again on the renewed guides
+  # Routed over the old wires, the detailed router counted a million false
+  # violations in its first pass and did not converge.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO: [dict size $touched] nets rerouted"
-
-  # Let the detailed router settle local overflow
-  # Restored from a routed database, the incremental router counts the detailed
-  # wires and the old guides together and reports congestion that is not there.
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_eco_congestion.rpt
   route_details $build/reports/5_eco_drc.rpt
   global_connect
 
