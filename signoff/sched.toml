@@ -5,11 +5,12 @@ patience = 4
 # A stage database can stand in for the final one: -D odb=build/sched/3_place.odb
 [vars]
 odb = "build/sched/final/6_final.odb"
+gds = "build/sched/final/6_final.gds"
 
 [files]
 synth = "build/sched/synth/1_synth.v"
 odb = "$odb"
-gds = "build/sched/final/6_final.gds"
+gds = "$gds"
 
 # Own models with the LEF's pins
 [[macro]]
