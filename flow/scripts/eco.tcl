@@ -14,11 +14,20 @@ file mkdir $build/reports
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# Time the extracted wires
+# The constraints are read after the extraction, so that the port budgets
+# count from the mean clock arrival over the routed tree, as sign-off does.
+extract_routed $build/reports/5_eco_start.spef
 set ::clock_tree_built 1
 read_sdc flow/sdc/flow.sdc
 
-# Time the extracted wires
-extract_routed $build/reports/5_eco_start.spef
+# Time the reset pins' hold as scan shift does
+# In shift the resets act straight from their pins through the synchronizer
+# bypass, so their hold counts there, while function mode waives it.
+foreach {port stage} {rst_n u_core_reset.u_sync.stage1*/D ring_rst_n u_ring_reset.u_sync.stage1*/D} {
+  unset_path_exceptions -hold -from [get_ports $port] -to [get_pins $stage]
+}
 report_stage_timing eco_start
 set block [ord::get_db_block]
 set setup [sta::worst_slack_cmd max]
