@@ -16,6 +16,20 @@ ROOT = Path(__file__).resolve().parent.parent
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 TESTBENCH = ROOT / "tests/scan/scan_shift_tb.sv"
 CHAINS = 9
+CLOCK_GATE = """module {name} (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  logic enable_latch;
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+  assign GCLK = CLK & enable_latch;
+endmodule
+"""
 PORT = "<port>"
 
 
@@ -220,6 +234,13 @@ def main():
     stubs = work / "physical.v"
     stubs.write_text("".join(f"module {name} ();\nendmodule\n" for name in physical))
     print(f"scan_shift: physical cells without a model: {', '.join(physical) or 'none'}", flush=True)
+
+    # Model every clock gate size and flavour in the netlist
+    # read_liberty leaves the clock gates out, and the flow upsizes them.
+    gates = sorted(set(re.findall(r"^\s*(ICGx\w+_ASAP7_75t_\w+)\s", text, re.M)) - modeled)
+    clock_gates = work / "clock_gates.v"
+    clock_gates.write_text("".join(CLOCK_GATE.format(name=name) for name in gates))
+    print(f"scan_shift: clock gates modeled: {', '.join(gates) or 'none'}", flush=True)
     del text
 
     # Write the netlist as JSON for the trace
@@ -274,7 +295,7 @@ def main():
     run(["verilator", "--binary", "--timing", "-j", "4", "--build-jobs", "4", "-Wno-fatal", "-Wno-lint",
          "-Wno-style", "-Wno-MULTIDRIVEN", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "--x-assign", "unique", "--x-initial", "unique",
          "--top-module", "scan_shift_tb", "-Mdir", str(build), "-o", "scan_shift",
-         str(TESTBENCH), str(models), str(stubs), str(netlist)],
+         str(TESTBENCH), str(models), str(stubs), str(clock_gates), str(netlist)],
         work / "verilator.log", arguments.timeout)
     log = work / "simulation.log"
     status = run([str(build / "scan_shift"), f"+chains={table}", "+verilator+rand+reset+2",

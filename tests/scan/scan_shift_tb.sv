@@ -231,25 +231,6 @@ module scan_shift_tb;
 
 endmodule
 
-// Clock gate cell, which read_liberty leaves out
-module ICGx1_ASAP7_75t_R (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-
-  logic enable_latch;
-
-  always_latch begin
-    if (!CLK)
-      enable_latch = ENA | SE;
-  end
-
-  assign GCLK = CLK & enable_latch;
-
-endmodule
-
 // Register file stubs, idle in shift
 module fakeregfile_64x64 (
   input  logic        rclk,
