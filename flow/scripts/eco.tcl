@@ -95,8 +95,12 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   route_details $build/reports/5_eco_drc.rpt
   global_connect
 
+  # Save the routed database before extracting it
+  # extract_parasitics drops the router's patches, and a database written
+  # after it breaks corner spacing and via enclosure on M2 to M5.
+  write_db $build/5_2_eco.odb
   extract_routed $build/reports/5_eco_end.spef
   report_stage_timing eco_end
+} else {
+  file copy -force $build/5_route.odb $build/5_2_eco.odb
 }
-
-write_db $build/5_2_eco.odb
