@@ -12,6 +12,13 @@ set macro [$block findInst {g_pair\[3\].u_pair.u_ram_b.u_macro}]
 if {$macro eq "NULL"} {
   error "no macro g_pair\[3\].u_pair.u_ram_b.u_macro in $database"
 }
+# Drop the wires to its pins too, since extraction stops on a wire to a missing pin
+foreach iterm [$macro getITerms] {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 odb::dbInst_destroy $macro
 file mkdir build/checks/cases
 write_db build/checks/cases/missing_macro.odb
