@@ -41,7 +41,7 @@ and clock-tree figures use estimated wires, the routed figures extracted ones.
      - ``place_e5.rst``
    * - ``route_e5``
      - ``a720790`` with the stage scripts of ``ae8b975``
-     - detailed route
+     - detailed route, timed without wires (see its record)
      - +97.5
      - 0
      - -37.1 (-28.1 at SS)
@@ -82,6 +82,27 @@ and clock-tree figures use estimated wires, the routed figures extracted ones.
      - 7,297 at synthesis, 50,505 cells
      - this table
 
+   * - ``route_check``
+     - ``9658544`` with the stage scripts of ``bc0e1f4``
+     - detailed route, then a full sign-off run on it
+     - -21.4
+     - -535
+     - -9.2 (scan shift)
+     - 0
+     - 0
+     - 9,657 (15,837 with macros)
+     - ``full_1.rst``
+   * - ``full_1``
+     - ``9658544`` with the stage scripts of ``12db2d3``
+     - ECO round, GDS, views, full sign-off (FAIL: routing, drc, lvs)
+     - +1.35
+     - 0
+     - +2.4
+     - 0
+     - 0 in detailed routing; 31,117 checker markers after the ECO's extraction
+     - 9,659 (15,839 with macros)
+     - ``full_1.rst``
+
 The ``route_e5`` run's RTL predates commit ``9658544``, which moved the pass
-threshold select out of the first engine's cycle. No run of the later RTL has
-reached routing yet.
+threshold select out of the first engine's cycle. Runs ``route_check`` and
+``full_1`` use the frozen RTL of that commit.

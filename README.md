@@ -8,37 +8,55 @@ block at 850 MHz with five chained matching engines, 16 demand macros and 8
 schedule-store macros on an L-shaped outline, whose notch holds the crossbar
 configuration block.
 
-![routed layout](runs/route_e5.png)
+![final layout](runs/full_1.png)
 
-Routed layout of run `route_e5`: demand macros in the west columns and the far arm, store macros along the notch.
+Final layout of run `full_1`: demand macros in the west columns and the far
+arm, store macros along the notch, signal wires on M2 to M7.
 
-The design is **not signed off**. The RTL, testbench and flow through
-placement are in place and checked, and a first run reached a routed block with
-no router violations. Hold closure, GDS, the hand-off views and the full
-sign-off run are open (see below).
+The design is **not signed off**. The first full pass (run `full_1`) reached
+a finished GDS and the hand-off views, and ran every sign-off check in both
+modes at the slow, typical and fast corners. Timing, power, drop, the
+testbench on RTL and netlists, equivalence and crossings pass. Routing, DRC
+and the GDS trace fail on markers that the ECO round caused by writing its
+database after extraction, now fixed in the script but not yet rerun. Clock
+slew, two port registers' skew and eight data pins' slew miss by a few
+percent. Every miss is listed in `signoff/pending` with its figure.
+
+The RTL is frozen at commit `9658544`, and the outline is fixed at
+230.472 x 154.440 um (35,594 um2 of bounding box, `die_area_um2`), sized from
+that RTL's synthesized area in run `place_ci`.
 
 ## Targets and results
 
+Figures are from run `full_1` (stage scripts of commit `12db2d3`, RTL of
+`9658544`) unless another run is named. The run table is `runs/runs.rst`.
+
 | target | limit | result | from |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, 5% OCV | 1.176 ns | +119.2 ps setup after placement with ideal clocks (current RTL); +97.5 ps after detailed routing of the earlier RTL | runs `place_ci` (commit `78f8abc`) and `route_e5` (RTL of `a720790`) |
-| hold at FF and SS | >= 0 | -37.1 ps (FF) and -28.1 ps (SS) after detailed routing, before the ECO round | run `route_e5` |
-| standard cells | about 50,000 | 50,505 at synthesis with 5 engines | run `place_ci` |
+| core clock at SS 0.63 V 100 C, 5% OCV | 1.176 ns | setup +1.35 ps (func, SS), +156 ps at TT | sign-off `slack` |
+| hold at SS, TT and FF, both modes | >= 0 | +2.4 ps at FF, +17.0 ps at TT, +25.4 ps at SS | sign-off `slack` |
+| port registers from the mean clock arrival | 5% of the period or 30 ps (58.8 ps) | 59.1 ps at SS on two of 708 registers (open) | sign-off `clocks` |
+| clock pin slew | 60 ps at TT | 64.1 ps on 10 of 12,250 register clock pins (open) | sign-off `clocks` |
+| data slew | Liberty's 320 ps | 344.0 ps on 8 pins at SS (open) | sign-off `electrical` |
+| standard cells | about 50,000 | 50,505 at synthesis, 61,954 placed with taps, tree and repair buffers | sign-off `size`, `placement` |
 | matching engines | 3 to 6 | 5 | `runs/sizing.rst` |
-| schedule time | 1,400 cycles | 848 cycles (`bench_schedule_cycles`) | bench `workload`, commit `9658544` |
-| row address to first engine | 5 cycles, equal for all banks | 4 cycles (RTL assertion in every bench run) | bench, commit `9658544` |
-| slot boundary to output pins | 5 cycles | 4 cycles, measured at the pins in every bench run | bench, commit `9658544` |
-| engine pick and free-mask update | one cycle | one cycle by construction | RTL |
-| utilization of the L at the start | 52% | 50.0% after placement (outline sized at 52% from synthesis, hold buffers and repeaters) | run `place_ci` |
-| SLVT share | 35% of cells | 5.2% after placement | run `place_ci` |
-| signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 | run `route_e5` |
-| routing | no overflow, no violation | 0 overflow, 0 router violations | run `route_e5` |
-| static IR drop | 3% per rail | 0.70% (VDD), 0.67% (VSS), fed over the M9 pin shapes, not yet over the bump pads; 95.0 mW | run `power_route_e5` |
-| sign-off (`signoff run`) | SIGNOFF PASS | not run in full | |
+| schedule time | 1,400 cycles | 848 cycles (`bench_schedule_cycles`) | sign-off `bench` |
+| row address to first engine | 5 cycles, equal for all banks | 4 cycles on all 16 banks | own latency check |
+| slot boundary to output pins | 5 cycles | 4 cycles | own latency check |
+| outline | 3:2 box with a 40% x 45% notch, 52% at the start | 230.472 x 154.440 um die; 51.8% at the floorplan, 54.3% after routing | floorplan log, own utilization check |
+| SLVT share | 35% of cells | 5.0% | own SLVT check |
+| signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | sign-off `routing` |
+| routing and DRC | no violation, no class beyond a stock block's | fail: patches dropped by the ECO's extraction (5,486 corner-spacing, 26,626 minimum-area markers; 17,346 V1 enclosure errors) | sign-off `routing`, `drc` |
+| GDS against the database | every wire | 14 short M2 wires missing (open) | sign-off `lvs`, `drc` |
+| static IR drop, fed at the bump pads | 3% per rail | 1.17% (VDD), 2.84% (VSS) | sign-off `ir` |
+| power at TT, workload run | | 95.14 mW, 79.13 mW of it in the macros | sign-off `power` |
+| coverage | 90% of lines and branches | 99.85% and 99.60% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 | 86.7% and 90% | sign-off `mutants` |
+| scan | full scan, chains by placement | 12,250 flops on 9 chains, shift and exit sequence pass | own scan shift check |
+| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, lvs failed; clocks, electrical open | run `full_1` |
 
-Figures marked as placement timing come from ideal clocks and estimated
-wires, and the macro timing rests on the kit's typical-only register-file
-model (derated 10%), so they are estimates.
+The macro timing rests on the kit's typical-only register-file model, derated
+10% at every corner, so macro paths are estimates.
 
 ## What you need
 
@@ -52,16 +70,17 @@ SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check with its bad case. `.ci/run` calls it. |
+| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the own checks that need no routing, each with its bad case. `.ci/run` calls it. |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/sched` |
-| `make early` | sign-off's early check of constraints and taps on the placed database |
-| `make check-floorplan` | holds the placed database to the floorplan and scan targets |
-| `make own-checks` | scan shift simulation, four-state simulation, SLVT share and floorplan note |
-| `make route`, `make finish`, `make views` | clock tree, routing, ECO, GDS and the hand-off views |
-| `make signoff` | rebuilds everything to GDS and runs the full sign-off and the own checks |
+| `make cts`, `make route`, `make eco` | clock trees, global and detailed routing, and the ECO round on the routed database |
+| `make finish` | fill, final database and netlist, GDS |
+| `make views` | hand-off views in `build/views`: GDS, LEF abstract, netlist, SDC by mode, Liberty and SPEF at each corner |
+| `make signoff` | rebuilds everything to GDS and the views, runs the full sign-off and every own check with its bad case |
+| `make own-checks`, `make own-routed-checks` | scan shift, four-state simulation, SLVT share, utilization of the L, latency bounds and floorplan note; clock tree on extracted wires |
 
 `build/` is meant to be a link to a folder under `/var/cache`. Every stage
-reruns when the content of its inputs changes.
+reruns when the content of its inputs changes. Stages run with `THREADS`
+threads (8 by default), and their results repeat exactly at a fixed count.
 
 ## Layout of the repository
 
@@ -72,36 +91,47 @@ reruns when the content of its inputs changes.
 | `tb/` | top-level testbench and the register-file macro models |
 | `tests/` | unit benches, check benches and bad inputs for the checks |
 | `flow/` | synthesis settings, constraints by mode and the OpenROAD stages |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes, floorplan note |
-| `runs/` | run table and records |
+| `runs/` | run table, records and layout pictures |
 
 ## Closed and open
 
-Closed: the specification and interface description, the reference model,
-the full RTL with its assertions, the self-checking testbench (all eleven runs
-pass, coverage passes, 26 of 30 mutants and 18 of 20 control mutants are
-caught, both at the bar), the engine count, constraints for both modes, and the
-flow through placement with scan, which meets setup and hold with ideal clocks.
+Closed:
 
-Open:
+- The specification, interface description and design review, the reference
+  model and the self-checking testbench (eleven runs).
+- The RTL, frozen at commit `9658544`, and the outline, fixed at
+  230.472 x 154.440 um.
+- The flow from synthesis to the hand-off views: scan, floorplan, grid,
+  placement, clock trees, global and detailed routing, the ECO round, fill,
+  GDS, LEF abstract with the L-shaped obstructions, Liberty and SPEF written
+  one corner per session from constraints without a clock driving cell, netlist
+  and SDC by mode (`make views`).
+- A full sign-off run on the finished design in both modes (`full_1`), and the
+  own checks with their bad cases.
 
-- Hold after routing (-37.1 ps at FF before the ECO round), the ECO result,
-  fill, GDS and the hand-off views. The stage scripts exist and have not yet
-  finished on a routed database.
-- The full sign-off run. Power and drop were read once on the routed database
-  (0.70% on VDD), fed over the M9 pins, not yet over the specification's bump
-  pads.
-- The ECO round stopped with a segmentation fault in detailed routing after
-  the router reported a connectivity break on net `dem_data[34]`, so
-  `make finish` has produced no final database yet.
-- The routed run predates the RTL change that moved the pass threshold select
-  out of the first engine's cycle (commit `9658544`).
-- Clock tree quality: 117.7 ps of skew at SS on `clk`, and 76.3 ps of clock
-  slew at a macro clock pin at SS. The 60 ps limit is judged at the typical
-  corner, which was not measured.
-- The own checks pass on the placed database of run `place_ci` (scan shift
-  through all nine chains, 12,250 flops). They have not run on a final
-  netlist, since there is none yet.
-- The design is flat, so flat timing across a hierarchy does not apply.
+Open (each with its figure in `signoff/pending` and `runs/full_1.rst`):
+
+- Routing and DRC after the ECO round. The ECO round wrote its database after
+  extracting it, which drops the router's patches. The script now writes the
+  database first (commit `5f5506e`); the flow has not been rerun with it. The
+  database straight from detailed routing passed routing and DRC (run
+  `route_check`).
+- Fourteen short M2 wire pieces of the ECO's routing are missing from the GDS,
+  for a reason not found yet.
+- The clock tree: 64.1 ps of slew at TT on 10 register clock pins, two port
+  registers 0.3 ps outside their window at SS, 126 ps of skew at SS. The own
+  clock check also finds 229 clock network pins over 60 ps at SS, up to
+  140.7 ps at leaf buffer inputs. The tree needs a transition target and
+  shorter leaf nets.
+- Eight data pins over the 320 ps slew limit at SS after the ECO round.
+- The function-mode constraints waive hold from the reset pins, which scan
+  shift times. The ECO round times it, but the earlier stages do not.
+
+The design is flat, so flat timing across a hierarchy does not apply.
+
+Noticed and left alone: the ECO round reroutes every signal wire (about
+40 minutes), since routing over the old wires did not converge on a test
+database; the kit's Liberty files give STA-1111 warnings on every stage.
