@@ -236,6 +236,26 @@ The own checks on this run's final database and netlist:
        and left the wires to its pins. The case now drops those wires too,
        and the note then fails with ``no demand macro for bank 3, set B``.
 
+Rerun with the ECO fix
+----------------------
+
+Run ``full_2`` repeated the ECO round, fill, GDS and views with the scripts of
+commit ``5f5506e``, which writes the ECO database before extracting it, and
+ran ``signoff run signoff/sched.toml --record`` in full again. The ECO round
+made the same repairs and routed to zero violations in the same way, and the
+timing, power and drop figures equal those of ``full_1``.
+
+The router's checker, the DRC deck and the GDS trace now find nothing: the
+routing, drc and lvs checks failed only on their pending rows, which had
+nothing under them any more, and those rows are removed. The 14 missing M2
+wires were the same dropped patches. Clock slew, port-register skew and data
+slew stay open with the figures above. The verdict was SIGNOFF FAIL because of
+the three emptied rows; the run was not repeated after removing them, so the
+OPEN verdict that should follow is not yet shown by a run.
+
+The own checks on the ``full_2`` database give the same results as above,
+including the clock tree miss, and the floorplan note's table is unchanged.
+
 Not checked
 -----------
 

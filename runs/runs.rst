@@ -103,6 +103,18 @@ and clock-tree figures use estimated wires, the routed figures extracted ones.
      - 9,659 (15,839 with macros)
      - ``full_1.rst``
 
+   * - ``full_2``
+     - ``9658544`` with the stage scripts of ``5f5506e``
+     - ECO round written before extraction, GDS, views, full sign-off
+       (routing, DRC and GDS trace clean; clocks and electrical open)
+     - +1.35
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 9,659 (15,839 with macros)
+     - ``full_1.rst``
+
 The ``route_e5`` run's RTL predates commit ``9658544``, which moved the pass
-threshold select out of the first engine's cycle. Runs ``route_check`` and
-``full_1`` use the frozen RTL of that commit.
+threshold select out of the first engine's cycle. Runs ``route_check``,
+``full_1`` and ``full_2`` use the frozen RTL of that commit.

@@ -13,14 +13,14 @@ configuration block.
 Final layout of run `full_1`: demand macros in the west columns and the far
 arm, store macros along the notch, signal wires on M2 to M7.
 
-The design is **not signed off**. The first full pass (run `full_1`) reached
-a finished GDS and the hand-off views, and ran every sign-off check in both
-modes at the slow, typical and fast corners. Timing, power, drop, the
-testbench on RTL and netlists, equivalence and crossings pass. Routing, DRC
-and the GDS trace fail on markers that the ECO round caused by writing its
-database after extraction, now fixed in the script but not yet rerun. Clock
-slew, two port registers' skew and eight data pins' slew miss by a few
-percent. Every miss is listed in `signoff/pending` with its figure.
+The design is **not signed off**. The first full pass reached a finished GDS
+and the hand-off views, and ran every sign-off check in both modes at the
+slow, typical and fast corners (runs `full_1` and, after an ECO fix,
+`full_2`). Timing, routing, DRC, the GDS trace, power, drop, the testbench on
+RTL and netlists, equivalence and crossings pass. Clock slew, two port
+registers' skew and eight data pins' slew miss by a few percent, and they are
+listed in `signoff/pending` with their figures, as is the own clock-tree
+check.
 
 The RTL is frozen at commit `9658544`, and the outline is fixed at
 230.472 x 154.440 um (35,594 um2 of bounding box, `die_area_um2`), sized from
@@ -28,8 +28,9 @@ that RTL's synthesized area in run `place_ci`.
 
 ## Targets and results
 
-Figures are from run `full_1` (stage scripts of commit `12db2d3`, RTL of
-`9658544`) unless another run is named. The run table is `runs/runs.rst`.
+Figures are from run `full_2` (stage scripts of commit `5f5506e`, RTL of
+`9658544`) unless another run is named. The record of both runs is
+`runs/full_1.rst`. The run table is `runs/runs.rst`.
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
@@ -46,14 +47,14 @@ Figures are from run `full_1` (stage scripts of commit `12db2d3`, RTL of
 | outline | 3:2 box with a 40% x 45% notch, 52% at the start | 230.472 x 154.440 um die; 51.8% at the floorplan, 54.3% after routing | floorplan log, own utilization check |
 | SLVT share | 35% of cells | 5.0% | own SLVT check |
 | signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | sign-off `routing` |
-| routing and DRC | no violation, no class beyond a stock block's | fail: patches dropped by the ECO's extraction (5,486 corner-spacing, 26,626 minimum-area markers; 17,346 V1 enclosure errors) | sign-off `routing`, `drc` |
-| GDS against the database | every wire | 14 short M2 wires missing (open) | sign-off `lvs`, `drc` |
+| routing and DRC | no violation, no class beyond a stock block's | 0 router violations, 0 checker markers, no DRC class beyond a stock block's (in `full_1` the ECO database had lost the router's patches) | sign-off `routing`, `drc` |
+| GDS against the database | every wire, pin and port | pass, no open or short | sign-off `lvs` |
 | static IR drop, fed at the bump pads | 3% per rail | 1.17% (VDD), 2.84% (VSS) | sign-off `ir` |
 | power at TT, workload run | | 95.14 mW, 79.13 mW of it in the macros | sign-off `power` |
 | coverage | 90% of lines and branches | 99.85% and 99.60% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 | 86.7% and 90% | sign-off `mutants` |
 | scan | full scan, chains by placement | 12,250 flops on 9 chains, shift and exit sequence pass | own scan shift check |
-| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, lvs failed; clocks, electrical open | run `full_1` |
+| sign-off (`signoff run`) | SIGNOFF PASS | not signed off: clocks and electrical open; routing, drc and lvs failed only on pending rows that had emptied, since removed | run `full_2` |
 
 The macro timing rests on the kit's typical-only register-file model, derated
 10% at every corner, so macro paths are estimates.
@@ -109,18 +110,13 @@ Closed:
   GDS, LEF abstract with the L-shaped obstructions, Liberty and SPEF written
   one corner per session from constraints without a clock driving cell, netlist
   and SDC by mode (`make views`).
-- A full sign-off run on the finished design in both modes (`full_1`), and the
-  own checks with their bad cases.
+- Full sign-off runs on the finished design in both modes (`full_1`, `full_2`),
+  and the own checks with their bad cases. `make signoff` chains these steps;
+  in this checkout they ran stage by stage, and not yet in one go from a clean
+  checkout.
 
 Open (each with its figure in `signoff/pending` and `runs/full_1.rst`):
 
-- Routing and DRC after the ECO round. The ECO round wrote its database after
-  extracting it, which drops the router's patches. The script now writes the
-  database first (commit `5f5506e`); the flow has not been rerun with it. The
-  database straight from detailed routing passed routing and DRC (run
-  `route_check`).
-- Fourteen short M2 wire pieces of the ECO's routing are missing from the GDS,
-  for a reason not found yet.
 - The clock tree: 64.1 ps of slew at TT on 10 register clock pins, two port
   registers 0.3 ps outside their window at SS, 126 ps of skew at SS. The own
   clock check also finds 229 clock network pins over 60 ps at SS, up to
