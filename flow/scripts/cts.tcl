@@ -65,6 +65,13 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "Clock gates: $moved placed at their macro clock pins"
 
+# Limit the tree's fanout to 8
+# The tree builder stops splitting a region below 15 sinks, and the lowest
+# nets of the gated trees then spanned 60 um with 126 ps of slew at SS. The
+# limit adds a level there. It is lifted again before timing repair, which
+# must not buffer data nets to it.
+set_max_fanout 8 [current_design]
+
 # Build both trees from LVT buffers
 # Buffers every 40 um keep long branches from depending on the wire model.
 clock_tree_synthesis \
@@ -75,14 +82,80 @@ clock_tree_synthesis \
   -distance_between_buffers 40 \
   -repair_clock_nets \
   -apply_ndr none
-detailed_placement
-check_placement
-write_db $build/4_1_cts.odb
+set_max_fanout 100000 [current_design]
 
 # Time against the built tree
 # The port budgets count from the mean arrival, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc flow/sdc/flow.sdc
+estimate_parasitics -placement
+
+# Upsize clock drivers to 40 ps of slew at SS
+# Each pass gives the driver of every clock net whose slowest load is over
+# 40 ps the next size up. Routing adds about 15 ps to the estimate.
+set sizes {
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+}
+set largest {BUFx24_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set slow [sta::find_scene slow]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set nets {}
+  foreach port {clk ring_clk} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  set visited {}
+  set upsized 0
+  set over {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    set driver NULL
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[sta::find_instance [$inst getName]] find_pin [[$iterm getMTerm] getName]]
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set text [$vertex slew_scenes_string $edge [list $slow] max false 6]
+          if {[string is double -strict $text]} {
+            set worst [expr {max($worst, 1e12 * [sta::time_ui_sta $text])}]
+          }
+        }
+      }
+      if {[sequential $inst] && ![string match ICG* [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+    if {$worst <= 40.0 || $driver eq "NULL"} continue
+    set master [[$driver getMaster] getName]
+    set index [lsearch $sizes $master]
+    if {$index < 0 || $master in $largest} {
+      lappend over [format "%s %.1f ps" [$net getName] $worst]
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+    incr upsized
+  }
+  puts "Clock drivers: pass $pass upsized $upsized, [llength $over] nets over 40 ps at their largest size"
+  if {$upsized == 0} break
+}
+foreach entry $over {
+  puts "  $entry"
+}
+detailed_placement
+check_placement
+write_db $build/4_1_cts.odb
+
 estimate_parasitics -placement
 report_clock_tree $build/reports/4_clock_tree_before_repair.rpt
 
