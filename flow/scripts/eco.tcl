@@ -45,7 +45,12 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
 
   # Repair on the extracted parasitics, then legalize the new and resized cells
   global_route -start_incremental
-  repair_design
+
+  # Repair slew with a 20% margin
+  # At no margin the repair found 10 of the 26 slew violations on the
+  # extracted wires, on long nets driven by INVx1, hold buffers and scan
+  # flops, and 8 pins stayed up to 16% over the limit.
+  repair_design -slew_margin 20
   repair_timing -setup -setup_margin 5 -repair_tns 100
   unset_dont_use {HB*xp67_ASAP7_75t_*}
   repair_timing -hold -hold_margin 10
