@@ -84,6 +84,41 @@ clock_tree_synthesis \
   -apply_ndr none
 set_max_fanout 100000 [current_design]
 
+# Place each leaf buffer at the center of its registers
+# The tree builder leaves some leaf buffers at their branch point, up to 30 um
+# from their registers and across a macro. Such a leaf net was routed on M2
+# and M3 with a 70 um detour around the macro and reached 92 ps of slew at TT.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set xs {}
+  set ys {}
+  set registers 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    if {![sequential $inst] || [$inst isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      set registers 0
+    }
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$driver eq "NULL" || !$registers || [llength $xs] == 0} continue
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($driver_x - $x) + abs($driver_y - $y) <= 10000} continue
+  $driver setLocation $x $y
+  incr moved
+}
+puts "Clock leaf buffers: $moved moved to their registers"
+
 # Time against the built tree
 # The port budgets count from the mean arrival, so the constraints are read again.
 set ::clock_tree_built 1

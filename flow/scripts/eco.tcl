@@ -53,7 +53,11 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   repair_design -slew_margin 20
   repair_timing -setup -setup_margin 5 -repair_tns 100
   unset_dont_use {HB*xp67_ASAP7_75t_*}
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 15
+
+  # Repair slew again on the hold buffers' nets
+  set_dont_use {HB*xp67_ASAP7_75t_*}
+  repair_design -slew_margin 20
 
   # Legalize only the new and resized cells
   # Locking the others keeps their wires valid, so fewer nets are rerouted.
