@@ -115,6 +115,41 @@ and clock-tree figures use estimated wires, the routed figures extracted ones.
      - 9,659 (15,839 with macros)
      - ``full_1.rst``
 
+   * - ``full_2r``
+     - ``9658544`` with the stage scripts of ``2331733``
+     - ``make signoff`` from a clean checkout on a new machine, full sign-off
+       (clocks and port skew open, data slew clean)
+     - +3.8
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 9,656
+     - ``clock_tree.rst``
+   * - ``full_3``
+     - ``9658544`` with the stage scripts of ``6c93d1d``
+     - clock tree with a fanout limit and upsized drivers, ``make signoff``
+       (hold missed at FF after the ECO round)
+     - +11.2
+     - 0
+     - -16.3
+     - 0
+     - 0
+     - 9,753
+     - ``clock_tree.rst``
+   * - ``full_4``
+     - ``9658544`` with the stage scripts of ``0810d26``
+     - leaf buffers moved to their registers, ``make signoff`` (clocks pass;
+       one hold endpoint and two data pins open)
+     - +16.3
+     - 0
+     - -11.9
+     - 0
+     - 0
+     - 9,792 (15,784 with macros)
+     - ``clock_tree.rst``
+
 The ``route_e5`` run's RTL predates commit ``9658544``, which moved the pass
 threshold select out of the first engine's cycle. Runs ``route_check``,
-``full_1`` and ``full_2`` use the frozen RTL of that commit.
+``full_1``, ``full_2``, ``full_2r``, ``full_3`` and ``full_4`` use the frozen
+RTL of that commit.

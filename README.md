@@ -8,19 +8,19 @@ block at 850 MHz with five chained matching engines, 16 demand macros and 8
 schedule-store macros on an L-shaped outline, whose notch holds the crossbar
 configuration block.
 
-![final layout](runs/full_1.png)
+![final layout](runs/full_4.png)
 
-Final layout of run `full_1`: demand macros in the west columns and the far
+Final layout of run `full_4`: demand macros in the west columns and the far
 arm, store macros along the notch, signal wires on M2 to M7.
 
-The design is **not signed off**. The first full pass reached a finished GDS
-and the hand-off views, and ran every sign-off check in both modes at the
-slow, typical and fast corners (runs `full_1` and, after an ECO fix,
-`full_2`). Timing, routing, DRC, the GDS trace, power, drop, the testbench on
-RTL and netlists, equivalence and crossings pass. Clock slew, two port
-registers' skew and eight data pins' slew miss by a few percent, and they are
-listed in `signoff/pending` with their figures, as is the own clock-tree
-check.
+The design is **not signed off**. `make signoff` builds it from a clean
+checkout to a finished GDS and the hand-off views, and runs every sign-off
+check in both modes at the slow, typical and fast corners, then the own
+checks (latest run `full_4`). Setup, clock slew and port skew, routing, DRC,
+the GDS trace, power, drop, the testbench on RTL and netlists, equivalence
+and crossings pass. Hold on one scan path (-11.9 ps at FF), two data pins'
+slew (1% over) and the own check of slew at every clock tree pin miss. They
+are listed in `signoff/pending` with their figures.
 
 The RTL is frozen at commit `9658544`, and the outline is fixed at
 230.472 x 154.440 um (35,594 um2 of bounding box, `die_area_um2`), sized from
@@ -28,33 +28,35 @@ that RTL's synthesized area in run `place_ci`.
 
 ## Targets and results
 
-Figures are from run `full_2` (stage scripts of commit `5f5506e`, RTL of
-`9658544`) unless another run is named. The record of both runs is
-`runs/full_1.rst`. The run table is `runs/runs.rst`.
+Figures are from run `full_4` (stage scripts of commit `0810d26`, RTL of
+`9658544`) unless another run is named. Its record is `runs/clock_tree.rst`,
+and that of the first full pass is `runs/full_1.rst`. The run table is
+`runs/runs.rst`.
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, 5% OCV | 1.176 ns | setup +1.35 ps (func, SS), +156 ps at TT | sign-off `slack` |
-| hold at SS, TT and FF, both modes | >= 0 | +2.4 ps at FF, +17.0 ps at TT, +25.4 ps at SS | sign-off `slack` |
-| port registers from the mean clock arrival | 5% of the period or 30 ps (58.8 ps) | 59.1 ps at SS on two of 708 registers (open) | sign-off `clocks` |
-| clock pin slew | 60 ps at TT | 64.1 ps on 10 of 12,250 register clock pins (open) | sign-off `clocks` |
-| data slew | Liberty's 320 ps | 344.0 ps on 8 pins at SS (open) | sign-off `electrical` |
-| standard cells | about 50,000 | 50,505 at synthesis, 61,954 placed with taps, tree and repair buffers | sign-off `size`, `placement` |
+| core clock at SS 0.63 V 100 C, 5% OCV | 1.176 ns | setup +16.3 ps (func, SS), +161 ps at TT | sign-off `slack` |
+| hold at SS, TT and FF, both modes | >= 0 | -11.9 ps at FF on 1 of 27,511 endpoints (open), +3.5 ps at TT, +25.9 ps at SS | sign-off `slack` |
+| port registers from the mean clock arrival | 5% of the period or 30 ps (58.8 ps) | 47.3 ps at SS | sign-off `clocks`, own clock-tree check |
+| clock pin slew | 60 ps at TT | 52.0 ps | sign-off `clocks` |
+| slew at every clock tree pin | 60 ps at SS | 86.1 ps, 35 of 19,008 pins over, all buffer inputs (open); register and macro pins 56.1 ps | own clock-tree check |
+| data slew | Liberty's 320 ps | 323.1 ps on 2 pins at SS (open) | sign-off `electrical` |
+| standard cells | about 50,000 | 50,505 at synthesis, 62,397 placed with taps, tree and repair buffers | sign-off `size`, `placement` |
 | matching engines | 3 to 6 | 5 | `runs/sizing.rst` |
 | schedule time | 1,400 cycles | 848 cycles (`bench_schedule_cycles`) | sign-off `bench` |
 | row address to first engine | 5 cycles, equal for all banks | 4 cycles on all 16 banks | own latency check |
 | slot boundary to output pins | 5 cycles | 4 cycles | own latency check |
-| outline | 3:2 box with a 40% x 45% notch, 52% at the start | 230.472 x 154.440 um die; 51.8% at the floorplan, 54.3% after routing | floorplan log, own utilization check |
-| SLVT share | 35% of cells | 5.0% | own SLVT check |
+| outline | 3:2 box with a 40% x 45% notch, 52% at the start | 230.472 x 154.440 um die; 51.8% at the floorplan, 54.7% after routing | floorplan log, own utilization check |
+| SLVT share | 35% of cells | 4.5% | own SLVT check |
 | signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | sign-off `routing` |
-| routing and DRC | no violation, no class beyond a stock block's | 0 router violations, 0 checker markers, no DRC class beyond a stock block's (in `full_1` the ECO database had lost the router's patches) | sign-off `routing`, `drc` |
+| routing and DRC | no violation, no class beyond a stock block's | 0 router violations, 0 checker markers, no DRC class beyond a stock block's | sign-off `routing`, `drc` |
 | GDS against the database | every wire, pin and port | pass, no open or short | sign-off `lvs` |
-| static IR drop, fed at the bump pads | 3% per rail | 1.17% (VDD), 2.84% (VSS) | sign-off `ir` |
-| power at TT, workload run | | 95.14 mW, 79.13 mW of it in the macros | sign-off `power` |
+| static IR drop, fed at the bump pads | 3% per rail | 2.86% (worst rail) | sign-off `ir` |
+| power at TT, workload run | | 96.67 mW, 79.13 mW of it in the macros, 9.75 mW in the clock network | sign-off `power` |
 | coverage | 90% of lines and branches | 99.85% and 99.60% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 | 86.7% and 90% | sign-off `mutants` |
 | scan | full scan, chains by placement | 12,250 flops on 9 chains, shift and exit sequence pass | own scan shift check |
-| sign-off (`signoff run`) | SIGNOFF PASS | not signed off: clocks and electrical open; routing, drc and lvs failed only on pending rows that had emptied, since removed | run `full_2` |
+| sign-off (`signoff run`) | SIGNOFF PASS | not signed off: slack failed on the hold endpoint and clocks on its emptied pending row (both rows since changed), electrical open | run `full_4` |
 
 The macro timing rests on the kit's typical-only register-file model, derated
 10% at every corner, so macro paths are estimates.
@@ -110,24 +112,28 @@ Closed:
   GDS, LEF abstract with the L-shaped obstructions, Liberty and SPEF written
   one corner per session from constraints without a clock driving cell, netlist
   and SDC by mode (`make views`).
-- Full sign-off runs on the finished design in both modes (`full_1`, `full_2`),
-  and the own checks with their bad cases. `make signoff` chains these steps;
-  in this checkout they ran stage by stage, and not yet in one go from a clean
-  checkout.
+- Full sign-off runs on the finished design in both modes, and the own checks
+  with their bad cases. `make signoff` ran in one go from a clean checkout on
+  a new machine (runs `full_2r`, `full_3` and `full_4`).
+- Clock pin slew and port-register skew (sign-off `clocks`), after the tree
+  rework of `runs/clock_tree.rst`.
 
-Open (each with its figure in `signoff/pending` and `runs/full_1.rst`):
+Open (each with its figure in `signoff/pending` and `runs/clock_tree.rst`):
 
-- The clock tree: 64.1 ps of slew at TT on 10 register clock pins, two port
-  registers 0.3 ps outside their window at SS, 126 ps of skew at SS. The own
-  clock check also finds 229 clock network pins over 60 ps at SS, up to
-  140.7 ps at leaf buffer inputs. The tree needs a transition target and
-  shorter leaf nets.
-- Eight data pins over the 320 ps slew limit at SS after the ECO round.
+- Hold at FF on one scan path, -11.9 ps, after the ECO round rerouted every
+  wire, clock nets included.
+- Two data pins over the 320 ps slew limit at SS (323.1 ps) after the ECO
+  round.
+- The own clock-tree check: 35 buffer inputs over 60 ps at SS, up to
+  86.1 ps, on the ring clock's root and on the moved leaf buffers of one
+  gated tree. Skew at SS is 148 ps on extracted wires.
+- The verdict with the pending rows of this commit has not been shown by a
+  run: `full_4` ran before the rows were changed.
 - The function-mode constraints waive hold from the reset pins, which scan
   shift times. The ECO round times it, but the earlier stages do not.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
 Noticed and left alone: the ECO round reroutes every signal wire (about
-40 minutes), since routing over the old wires did not converge on a test
+30 minutes in `full_4`), since routing over the old wires did not converge on a test
 database; the kit's Liberty files give STA-1111 warnings on every stage.
