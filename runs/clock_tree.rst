@@ -111,8 +111,10 @@ the clock-network figures from the own clock-tree check on extracted wires.
 
 In ``full_4`` sign-off's ``clocks`` check passes, and its pending row was
 removed. The verdict of that run was SIGNOFF FAIL, since the ``clocks`` row no
-longer had a miss under it and the hold miss had no row yet. The run was not
-repeated after the rows were changed.
+longer had a miss under it and the hold miss had no row yet. After the rows
+were changed, ``signoff run --only slack,electrical,clocks`` on the same
+database found slack and electrical open under their rows and clocks passing.
+The full run was not repeated.
 
 What is still open
 ------------------

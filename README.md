@@ -127,8 +127,10 @@ Open (each with its figure in `signoff/pending` and `runs/clock_tree.rst`):
 - The own clock-tree check: 35 buffer inputs over 60 ps at SS, up to
   86.1 ps, on the ring clock's root and on the moved leaf buffers of one
   gated tree. Skew at SS is 148 ps on extracted wires.
-- The verdict with the pending rows of this commit has not been shown by a
-  run: `full_4` ran before the rows were changed.
+- No full run has been made with the pending rows of this commit, since
+  `full_4` ran before they were changed. A run of only the slack, electrical
+  and clocks checks on `full_4`'s database found the first two open under
+  their rows and clocks passing.
 - The function-mode constraints waive hold from the reset pins, which scan
   shift times. The ECO round times it, but the earlier stages do not.
 
