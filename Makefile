@@ -51,7 +51,7 @@ place: $(BUILD)/3_place.odb $(BUILD)/reports/3_place.png
 global-place: $(BUILD)/3_1_place_gp.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb $(BUILD)/reports/5_route.png
-eco: $(BUILD)/5_3_eco.odb
+eco: $(BUILD)/5_3_eco.odb $(BUILD)/reports/5_4_route_check.rpt
 finish: $(FINAL)/6_final.odb $(FINAL)/6_final.gds $(FINAL)/6_final.v
 views: $(VIEWS)/sched.gds $(VIEWS)/sched.lef $(VIEWS)/sched.v $(VIEWS)/sched_func.sdc $(VIEWS)/sched_shift.sdc \
 	$(VIEWS)/sched_slow.lib $(VIEWS)/sched_typical.lib $(VIEWS)/sched_fast.lib \
@@ -119,7 +119,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
 
 # Global route and repair on its parasitics, then the clock nets routed alone
 $(STAMPS)/global_route.sha: $(BUILD)/4_cts.odb FORCE
-	$(call hash,$(BUILD)/4_cts.odb $(COMMON) flow/scripts/global_route.tcl flow/scripts/clock_guides.tcl $(SDC))
+	$(call hash,$(BUILD)/4_cts.odb $(COMMON) flow/scripts/global_route.tcl flow/scripts/clock_guides.tcl flow/scripts/merge_spef.py flow/scripts/hold_branches.tcl $(SDC))
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.sha
 	@mkdir -p $(LOGS)
@@ -151,9 +151,17 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco_2.sha
 	@mkdir -p $(LOGS)
 	env ECO_INPUT=5_2_eco ECO_OUTPUT=5_3_eco $(STAGE) -log $(LOGS)/5_4_eco.log flow/scripts/eco.tcl
 
+# Time the last route on its own extracted wires, and stop on any miss
+$(STAMPS)/route_check.sha: $(BUILD)/5_3_eco.odb FORCE
+	$(call hash,$(BUILD)/5_3_eco.odb $(BUILD)/reports/5_3_eco.spef flow/scripts/libraries.tcl flow/scripts/route_check.tcl $(SDC))
+
+$(BUILD)/reports/5_4_route_check.rpt: $(STAMPS)/route_check.sha
+	@mkdir -p $(LOGS)
+	$(STAGE) -log $(LOGS)/5_5_route_check.log flow/scripts/route_check.tcl
+
 # Fill, final database, netlist and layout
 # The register files have no layout in the kit and stream as empty cells.
-$(STAMPS)/finish.sha: $(BUILD)/5_3_eco.odb FORCE
+$(STAMPS)/finish.sha: $(BUILD)/5_3_eco.odb $(BUILD)/reports/5_4_route_check.rpt FORCE
 	$(call hash,$(BUILD)/5_3_eco.odb $(ROUTING) flow/scripts/finish.tcl)
 
 $(FINAL)/6_final.odb $(FINAL)/6_final.v $(FINAL)/6_final.def &: $(STAMPS)/finish.sha
