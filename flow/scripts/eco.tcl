@@ -8,6 +8,15 @@ if {[info exists ::env(BUILD)]} {
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 set eco_stage [file rootname [file tail $eco_output]]
+
+# Read a drive strength from a cell name (4f above 4, p67 below 1)
+proc drive_strength {text} {
+  regexp {^(p?)([0-9]+)(f?)$} $text -> fraction number fast
+  if {$fraction eq "p"} {
+    return [expr {double("0.$number")}]
+  }
+  return [expr {$number + ($fast eq "f" ? 0.5 : 0.0)}]
+}
 read_db $build/$eco_input.odb
 source $platform/setRC.tcl
 source flow/scripts/procedures.tcl
@@ -19,11 +28,17 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Time the extracted wires of the previous stage
+# Every net is estimated from placement first, and the SPEF then replaces the
+# estimate on each routed net. The nets that the repair creates so keep a wire
+# estimate. Without one they were timed as bare pins, and in run rel_1_1 the
+# first round's 306 hold buffers and 52 slew buffers moved setup from -21.6 to
+# -51.6 ps once routed.
 # Their SPEF is read, not extracted here: extract_parasitics drops the
 # router's patches from the open database, and routing on after it counted a
 # million false spacing and enclosure violations. The constraints follow the
 # parasitics, so that the port budgets count from the mean clock arrival over
 # the routed tree, as sign-off does.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/reports/$eco_input.spef
 }
@@ -122,6 +137,64 @@ if {$setup < 0 || $hold < 5e-12 || $electrical > 0 || [dict size $slow_clocks] >
   # Repair slew again on the hold buffers' nets
   set_dont_use {HB*xp67_ASAP7_75t_*}
   repair_design -slew_margin 20
+
+  # Upsize the drivers of nets within 20% of the slew limit
+  # repair_design judges a net on its own wire estimate, which on these nets
+  # reads below the extracted slew, so it leaves most of them as they are.
+  # In run rel_1_1's second round it counted 18 nets within its margin and
+  # changed none, and after the reroute two loads of place6855 (BUFx2) stood
+  # at 322.7 and 321.1 ps. Here the extracted slews pick the nets, and each
+  # driver goes one size up. The limit is tightened for the design as a whole
+  # and then lifted, since the register files' pins have none of their own.
+  set_max_transition 256 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set_max_transition 1e6 [current_design]
+  set upsized {}
+  set skipped {}
+  foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> cell_name pin_name]} continue
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $cell_name]]
+    if {[llength $cell] != 1} {
+      error "ECO: no cell $cell_name in the slew report"
+    }
+    set net [[[sta::sta_to_db_inst $cell] findITerm $pin_name] getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [dict exists $upsized [$driver getName]]} continue
+    set master [[$driver getMaster] getName]
+    set larger ""
+    if {[$driver getPlacementStatus] eq "PLACED" && ![$driver isBlock] && ![string match ICG* $master] &&
+        [regexp {^(.+?)x(p?[0-9]+f?)(_ASAP7_75t_.+)$} $master -> family drive suffix]} {
+      set size [drive_strength $drive]
+      set best 1e9
+      foreach library [[ord::get_db] getLibs] {
+        foreach candidate [$library getMasters] {
+          set name [$candidate getName]
+          if {[string match *x1p* $name] || [string match *xp* $name]} continue
+          if {![regexp "^[string map {. \\.} $family]x(\[0-9\]+f?)$suffix\$" $name -> other]} continue
+          set other_size [drive_strength $other]
+          if {$other_size > $size && $other_size < $best} {
+            set best $other_size
+            set larger $name
+          }
+        }
+      }
+    }
+    if {$larger eq ""} {
+      dict set skipped [$driver getName] $master
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster $larger]
+    dict set upsized [$driver getName] "$master $larger"
+    puts "ECO: [$driver getName] $master to $larger for $cell_name/$pin_name"
+  }
+  puts "ECO: [dict size $upsized] drivers upsized for slew, [dict size $skipped] left: [join [lmap {name master} $skipped {format "%s (%s)" $name $master}] {, }]"
 
   # Legalize only the new and resized cells
   # Locking the others keeps their wires valid, so fewer nets are rerouted.
