@@ -8,6 +8,7 @@ if {[info exists ::env(BUILD)]} {
 read_db $build/4_cts.odb
 source $platform/setRC.tcl
 source flow/scripts/procedures.tcl
+source flow/scripts/hold_branches.tcl
 file mkdir $build/reports
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -18,25 +19,69 @@ read_sdc flow/sdc/flow.sdc
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# Route the clock nets alone and keep their parasitics
+# Routed with the signal nets, the clock nets take detours around congestion,
+# and in run rel_1_1 the repair below then timed a tree with 121 ps of skew at
+# SS and added 1,489 hold buffers. The detailed router gets the clock nets'
+# own routes (clock_guides.tcl), which gave 62 ps. Every estimate below takes
+# the clock nets' parasitics from these routes, so that the repair sees that
+# tree.
+set block [ord::get_db_block]
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+  $net setSpecial
+  lappend held $net
+}
+global_route -congestion_iterations 50
+foreach net $held {
+  $net clearSpecial
+}
+estimate_parasitics -global_routing -spef_file $build/reports/5_1_clock_routes.spef
+report_clock_tree $build/reports/5_1_clock_tree_alone.rpt
+
+# Estimate every net, with the clock nets' parasitics from their own routes
+# read_spef drops every parasitic that it does not read, so the clock nets'
+# sections take the place of their own in a SPEF of the whole estimate.
+proc estimate_with_clock_routes {build} {
+  set python python3
+  if {[info exists ::env(PYTHON_EXE)]} {
+    set python $::env(PYTHON_EXE)
+  }
+  estimate_parasitics -global_routing -spef_file $build/reports/5_1_estimate.spef
+  foreach corner {slow fast} {
+    puts [exec $python flow/scripts/merge_spef.py $build/reports/5_1_estimate_$corner.spef \
+      $build/reports/5_1_clock_routes_$corner.spef $build/reports/5_1_merged_$corner.spef]
+    read_spef -corner $corner $build/reports/5_1_merged_$corner.spef
+  }
+}
+
 # Route and stop on any overflow
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_congestion.rpt -verbose
-estimate_parasitics -global_routing
+estimate_with_clock_routes $build
 report_stage_timing global_route
 
 # Repair what the routed wires break, then legalize and reroute the changed nets
-# Hold is repaired again on the rerouted wires until it meets its margin.
+# The margins cover the step to the extracted wires of the detailed route
+# (runs/correlation_rel_1_1.rst). In run rel_1_1 setup fell from +0.1 ps here
+# to -21.6 ps after detailed routing and hold at FF from +15.0 to +3.3 ps,
+# and loads of nets repaired at no slew margin stood up to 16% over the limit
+# once extracted. Hold keeps its 15 ps, which the ECO round repairs again.
+# Rounds go on until setup has half its margin and hold 5 ps.
+set setup_margin 20
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 100
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   unset_dont_use {HB*xp67_ASAP7_75t_*}
   repair_timing -hold -hold_margin 15
+  move_hold_off_critical 50 15
   set_dont_use {HB*xp67_ASAP7_75t_*}
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/5_congestion_repair.rpt
-  estimate_parasitics -global_routing
+  estimate_with_clock_routes $build
   report_stage_timing global_route_round_$round
-  if {[sta::worst_slack_cmd min] >= 5e-12 && [sta::worst_slack_cmd max] >= 0} break
+  if {[sta::worst_slack_cmd min] >= 5e-12 && [sta::worst_slack_cmd max] >= 0.5e-12 * $setup_margin} break
 }
 check_placement
 
@@ -47,7 +92,7 @@ global_connect
 
 write_db $build/5_1_grt.odb
 
-estimate_parasitics -global_routing
+estimate_with_clock_routes $build
 report_stage_timing global_route_repaired
 report_clock_tree $build/reports/5_1_clock_tree.rpt
 report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
