@@ -130,7 +130,7 @@ if {$setup < 0 || $hold < 5e-12 || $electrical > 0 || [dict size $slow_clocks] >
   # extracted wires, on long nets driven by INVx1, hold buffers and scan
   # flops, and 8 pins stayed up to 16% over the limit.
   repair_design -slew_margin 20
-  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -setup -setup_margin 10 -repair_tns 100
   unset_dont_use {HB*xp67_ASAP7_75t_*}
   repair_timing -hold -hold_margin 15
 
