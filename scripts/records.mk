@@ -9,6 +9,7 @@ RECORDS_OPENROAD  = timeout 1h openroad -no_init -no_splash -exit -threads 2
 
 .PHONY: records records-cells records-paths
 .PHONY: records-cases records-case-stray-cell records-case-missing-stage records-case-truncated-report
+.PHONY: route-check-case-uncertainty
 
 # Count the cells of every stage database and excerpt the worst sign-off paths
 # Both always run, since they only read the build and the sign-off reports.
@@ -32,7 +33,8 @@ define records_expect_failure
 endef
 
 # Show each script failing once on a bad input
-records-cases: records-case-stray-cell records-case-missing-stage records-case-truncated-report clock-nets-case-foreign-spef
+records-cases: records-case-stray-cell records-case-missing-stage records-case-truncated-report clock-nets-case-foreign-spef \
+	route-check-case-uncertainty
 	@echo "records-cases: every script failed on its bad input"
 
 records-case-stray-cell:
@@ -48,3 +50,8 @@ records-case-truncated-report:
 	@mkdir -p $(RECORDS_CASES)
 	tests/cases/truncated_report.py $(RECORDS_TIMING) $(RECORDS_CASES)/timing
 	$(call records_expect_failure,truncated_report,scripts/worst_paths.py $(RECORDS_CASES)/timing --out $(RECORDS_CASES)/worst_paths.rst,setup.rpt: path of line [0-9]+ ends without a slack)
+
+# The routed timing check must stop on 400 ps of setup uncertainty
+route-check-case-uncertainty:
+	@mkdir -p $(RECORDS_CASES)
+	$(call records_expect_failure,route_check_uncertainty,env BUILD=$(RECORDS_BUILD) CHECK_SDC=tests/cases/route_check_uncertainty.sdc CHECK_REPORT=$(RECORDS_CASES)/route_check.rpt $(RECORDS_OPENROAD) flow/scripts/route_check.tcl,route check: .* misses setup)
