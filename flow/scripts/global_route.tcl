@@ -62,16 +62,18 @@ estimate_with_clock_routes $build
 report_stage_timing global_route
 
 # Repair what the routed wires break, then legalize and reroute the changed nets
-# The margins cover the step to the extracted wires of the detailed route
-# (runs/correlation_rel_1_1.rst). In run rel_1_1 setup fell from +0.1 ps here
-# to -21.6 ps after detailed routing and hold at FF from +15.0 to +3.3 ps,
-# and loads of nets repaired at no slew margin stood up to 16% over the limit
-# once extracted. Hold keeps its 15 ps, which the ECO round repairs again.
-# Rounds go on until setup has half its margin and hold 5 ps.
-set setup_margin 20
+# The margins cover the step from this estimate to the extracted wires,
+# measured on run rel_1_1 (runs/correlation_rel_1_1.rst). Setup lost up to
+# 25.1 ps over the worst 200 endpoints, most of it in the clock at the macro
+# pins. Slew rose by up to 25.1% of the limit where the route moved a net
+# from M5 to M3 (place6855, 242.5 to 322.7 ps), and wire capacitance by 24.4%
+# at the 95th percentile. Hold came out better than estimated, and keeps the
+# 15 ps that the clock stage uses. Rounds go on until setup has half its
+# margin and hold 5 ps.
+set setup_margin 25
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 25 -cap_margin 25
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   unset_dont_use {HB*xp67_ASAP7_75t_*}
   repair_timing -hold -hold_margin 15

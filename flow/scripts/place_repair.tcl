@@ -28,10 +28,9 @@ read_sdc flow/sdc/flow.sdc
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then legalize
-# The margins are those of global routing, since a net that leaves here near
-# the limit is only repaired again on its global route. place6855 (BUFx2,
-# about 60 um of wire) left here at no margin and ended 0.8% over the slew
-# limit after detailed routing in run rel_1_1.
+# A net left here near the limit is repaired again only on its global route,
+# at 25%. place6855 (BUFx2, about 160 um of wire) left here at no margin and
+# ended 0.8% over the slew limit after detailed routing in run rel_1_1.
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement
