@@ -392,6 +392,17 @@ of each clock pin, about 4.7 mW for each macro at 850 MHz if the clocks ran
 freely. The macro clock pins (50 fF for each macro) are not on register
 leaves, so that they neither slow nor skew the port registers.
 
+The macro write clocks are balanced to the registers that launch their write
+pins, not made early on purpose. In run ``rel_1_1`` each ``wclk`` arrived
+between 22.0 ps before and 24.6 ps after the mean clock arrival of its
+launching registers at SS, and within 15 ps of it at FF. The worst write
+paths start at registers late in that spread (``g_pair[4].u_pair.r_forward_2``
+at 441.3 ps, against a mean of 418.6 ps for the 418 registers of
+``g_pair[4]``), so their capture clock stands 44 to 54 ps before their launch.
+A later macro clock would give those paths setup margin but take hold margin
+from the register files' pins, which need hold at every corner, and it is
+not used.
+
 Resets
 ------
 
@@ -609,6 +620,22 @@ Derived sizes and margins
    * - drop limit
      - 3% of 0.70 V at the typical corner of the power analysis
      - 21 mV on each rail
+   * - setup margin of the global-route repair
+     - worst loss from the global-route estimate to the extracted wires over
+       the 200 worst endpoints of run ``rel_1_1``
+     - 25 ps
+   * - slew and capacitance margin of the placement and global-route repair
+     - worst slew rise (25.1% of the limit, a net moved from M5 to M3) and
+       95th percentile of the wire capacitance rise (24.4%) on ``rel_1_1``
+     - 25% at global route, 20% at placement
+   * - hold margin of every repair
+     - hold on the extracted wires came out better than estimated on
+       ``rel_1_1``; the margin covers the ECO round's reroute
+     - 15 ps
+   * - setup and slew margin of the ECO round
+     - covers the full reroute after the repair
+     - 10 ps, 20%, and each driver of a pin within 20% of the slew limit
+       one size up
 
 RTL freeze
 ----------
