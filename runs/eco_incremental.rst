@@ -7,9 +7,10 @@ dropped the wires of every signal net except the clock network and routed
 them all again, so that the wires which sign-off timed were not those the
 repairs were made on. This record gives a small case that shows what the
 installed detailed router does with kept wires, the cause of the earlier
-failures of incremental routing, and one incremental round on ``full_5``'s
-routed database. The round still reroutes every signal net, because the
-incremental one did not end clean.
+failures of incremental routing, one incremental round on ``full_5``'s
+routed database, and two on ``rel_1_1``'s that also drop the wires over the
+changed cells. The round still reroutes every signal net, because no
+incremental round ended clean.
 
 Small case
 ----------
@@ -209,3 +210,203 @@ Not checked
 - The router's code was not traced, so the condition behind DRT-1231 on kept
   nets and the stall of its late passes is inferred from its log.
 - The small case ran once for each buffer count. Its timing was not looked at.
+
+Wires dropped over the changed cells
+------------------------------------
+
+Runs ``eco_incremental_2`` and ``eco_incremental_3`` repeated the second ECO
+round of ``rel_1_1`` on its input (``5_2_eco`` and its SPEF, read through
+links in a scratch build folder) with ``runs/eco_incremental_round.tcl`` at
+4 threads. The script makes the repairs of ``flow/scripts/eco.tcl`` as it
+stood for ``rel_1_1`` (commit ``546347a``), and they came out as there: 77
+``HB4xp67`` hold buffers and 5 slew buffers added, three hold buffers of the
+first round resized to ``BUFx4``, and three cells swapped to SLVT in place.
+A Vt swap keeps every metal shape of the cell, so the nets of those three
+keep their wires. That leaves 85 changed cells with 163 nets on them, where
+``rel_1_1`` counted 170 nets on 88 cells.
+
+The routing differs from the earlier attempt in two ways. It also drops the
+wires of every kept signal net that has a wire, via or patch on M1 to M3
+within 0.3 um of a changed cell's outline (M1 and M2 only in
+``eco_incremental_3``), while the clock nets keep theirs. On DRT-1231 it
+drops the named pin's net and routes again, and in ``eco_incremental_3`` it
+also drops the kept signal nets over that pin's cell. A route that ends with
+violations stops the round, after the script has sorted the violations by
+place, kind and other party. ``eco_incremental_2`` ran an earlier state of
+the script, which dropped only the pin's net on DRT-1231 and printed its
+crossing count in other words. You run it from the repository with ``BUILD``
+naming a scratch folder that holds the input database and SPEF::
+
+  env BUILD=<scratch> ECO_INPUT=5_2_eco ECO_OUTPUT=5_3_eco_inc2 ECO_HALO=0.3 \
+    openroad -no_init -no_splash -exit -threads 4 runs/eco_incremental_round.tcl
+  env BUILD=<scratch> ECO_INPUT=5_2_eco ECO_OUTPUT=5_3_eco_inc3 ECO_HALO=0.3 ECO_TOP_LAYER=M2 \
+    openroad -no_init -no_splash -exit -threads 4 runs/eco_incremental_round.tcl
+
+In ``eco_incremental_2`` the router stopped twice on the scan enable of a flop
+that no repair had touched, and then stalled in its third route::
+
+  ECO: 1289 kept signal nets and 118 clock nets cross a footprint with a 0.3 um halo (15 s)
+  ECO: 1452 nets to route, 59555 keep their wires
+  [ERROR DRT-1231] Pin g_pair\[6\].u_pair.capture_a\[47\]$_DFF_P_/SE does not have access point
+  ECO: route 1 took 730 s, violations by pass:
+  [ERROR DRT-1231] Pin u_status_cdc.held_status\[9\]$_DFFE_PP_/SE does not have access point
+  ECO: route 2 took 1332 s, violations by pass: 5849 2135
+  ECO: route 3 took 1357 s, violations by pass: 5938 2222 2103 2035 2030 2030 2030 ...
+  ECO: 32 of 59553 kept nets changed, 0 of them clock nets
+  ECO: stalled at 2030 violations for the last 8 passes
+
+The first stop came in the first pass, before any search and repair. Both
+flops are ``SDFHx1`` cells 8.4 and 19.6 um from the nearest changed cell, and
+their scan-enable nets (``net7633`` with 37 pins, ``net7455`` with 45) neither
+touch nor cross a changed cell, so both were kept nets. The full reroute of
+the same cells in ``rel_1_1`` met no such stop.
+
+The 2,030 violations left are spread over 1,398 nets. Compared with the 76
+of the earlier attempt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - distance to the nearest changed cell
+     - ``eco_incremental`` (703 nets)
+     - ``eco_incremental_2`` (1,454 nets)
+   * - on the cell
+     - 35
+     - 5
+   * - within 1 um
+     - 15
+     - 176
+   * - 1 to 5 um
+     - 16
+     - 955
+   * - farther
+     - 10
+     - 894
+
+.. list-table::
+   :header-rows: 1
+
+   * - other party
+     - ``eco_incremental_2``
+   * - a kept signal net
+     - 1,686
+   * - none (rerouted nets alone)
+     - 207
+   * - a ``VDD`` or ``VSS`` rail or via stack
+     - 79
+   * - a kept clock net
+     - 58
+
+By kind, end-of-line keep-out on M2 (579) and shorts on M2 (497) and M3 (280)
+lead, followed by end-of-line keep-out on M3 (147) and spacing on M3 (95).
+Cut rules on V2 to V6 add 53.
+
+Dropping the nets over the changed cells cleared the cells themselves. The
+nets dropped with them include long ones, and rerouted among kept wires
+they meet kept signal nets along their paths, far from the cells. From the fifth pass on, each pass took under a
+second (``cpu time = 00:00:00``), so the router did no work on any of the
+places it had left, and it moved only 32 kept nets. The installed router
+thus routes the dropped nets in its first passes and then leaves every place
+where a rerouted net meets a kept wire as it is, and more dropped nets only
+make more of them.
+
+``eco_incremental_3`` looked for crossings on M1 and M2 only, to drop fewer
+and shorter nets: 873 kept signal nets crossed a changed cell there (and 87
+clock nets, which were kept), so 1,036 nets were routed at first. It stopped
+on the same two pins in the same passes as ``eco_incremental_2``. Each stop
+dropped the pin's net and the kept signal nets over the flop::
+
+  ECO: 873 kept signal nets and 87 clock nets cross a changed cell up to M2 with a 0.3 um halo (9 s)
+  ECO: 1036 nets to route, 59971 keep their wires
+  [ERROR DRT-1231] Pin g_pair\[6\].u_pair.capture_a\[47\]$_DFF_P_/SE does not have access point
+  ECO: route 1 took 724 s, violations by pass:
+  ECO: no access to g_pair\[6\].u_pair.capture_a\[47\]$_DFF_P_/SE on net7633, 13 more nets dropped
+  [ERROR DRT-1231] Pin u_status_cdc.held_status\[9\]$_DFFE_PP_/SE does not have access point
+  ECO: route 2 took 1267 s, violations by pass: 3971 1437
+  ECO: no access to u_status_cdc.held_status\[9\]$_DFFE_PP_/SE on net7455, 18 more nets dropped
+  ECO: route 3 took 1335 s, violations by pass: 4067 1510 1395 1328 1323 1323 1323 ...
+  ECO: 17 of 59940 kept nets changed, 0 of them clock nets
+  ECO: stalled at 1323 violations for the last 8 passes
+
+It stalled at 1,323 violations on 898 nets from the fifth pass to the 64th,
+with 6 of them on a changed cell, 158 within 1 um, 673 at 1 to 5 um and 486
+farther. A kept signal net is the other party of 1,055, and end-of-line
+keep-out and shorts on M2 (366 and 342) and shorts on M3 (182) lead again.
+Fewer dropped nets gave fewer violations, roughly in proportion to the nets
+routed, but of no different kind or place, so a third variant along the same
+line was not run.
+
+Results of the second round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full reroute's figures come from ``rel_1_1``'s second ECO round
+(``5_4_eco.log``, 8 threads). Its whole round is taken from the times of its
+database and log.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - full reroute (``rel_1_1``)
+     - ``eco_incremental_2``
+     - ``eco_incremental_3``
+   * - threads
+     - 8
+     - 4
+     - 4
+   * - nets routed
+     - 58,080
+     - 1,452, 1,453 and 1,454 in three routes
+     - 1,036, 1,049 and 1,067 in three routes
+   * - nets that keep their wires
+     - 2,677 clock nets
+     - 59,555
+     - 59,971 at first
+   * - DRT-1231 stops
+     - none
+     - 2
+     - 2
+   * - violations by pass
+     - 18,951, 1,874, 1,112, 41, 4, 4, 0
+     - 5,938, 2,222, 2,103, 2,035, then 2,030 to the 64th
+     - 4,067, 1,510, 1,395, 1,328, then 1,323 to the 64th
+   * - detailed routing
+     - 17 min 32 s, one route
+     - 57 min in three routes
+     - 56 min in three routes
+   * - whole round
+     - about 25 min
+     - 60 min, stopped
+     - 59 min, stopped
+   * - setup WNS at SS after extraction
+     - +11.5 ps
+     - not reached
+     - not reached
+   * - hold WNS at FF after extraction
+     - +14.4 ps
+     - not reached
+     - not reached
+   * - slew pins over the limit
+     - 2
+     - not reached
+     - not reached
+   * - kept nets with changed wires
+     - every signal net rerouted
+     - 32 of 59,553, no clock net (unfinished route)
+     - 17 of 59,940, no clock net (unfinished route)
+
+Still open
+~~~~~~~~~~
+
+- No kept-wire round ended clean on the block, so setup, hold and slew on
+  its extracted wires were not measured, and the count of kept nets that the
+  router moved comes from an unfinished route.
+- The first round's input (``5_route``, about 750 changed nets) was not run.
+- Legalizing new cells only onto sites whose M1 and M2 are free of kept
+  wires was not tried, nor the way of holding wires through special nets in
+  a session read from DEF.
+- The router's code was not traced. Why it stops in its first pass on the
+  pin of a kept net far from every change, and why its passes from the fifth
+  on do no work, is read from its log only.
+- A stall was left to run to the 64th pass rather than stopped, since each
+  pass after it took under a second.
