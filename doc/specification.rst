@@ -393,15 +393,16 @@ freely. The macro clock pins (50 fF for each macro) are not on register
 leaves, so that they neither slow nor skew the port registers.
 
 The macro write clocks are balanced to the registers that launch their write
-pins, not made early on purpose. In run ``rel_1_1`` each ``wclk`` arrived
-between 22.0 ps before and 24.6 ps after the mean clock arrival of its
-launching registers at SS, and within 15 ps of it at FF. The worst write
-paths start at registers late in that spread (``g_pair[4].u_pair.r_forward_2``
-at 441.3 ps, against a mean of 418.6 ps for the 418 registers of
-``g_pair[4]``), so their capture clock stands 44 to 54 ps before their launch.
+pins, not made early on purpose. In run ``rel_1_2`` each ``wclk`` arrives
+between 20.0 ps before and 24.0 ps after the mean clock arrival of its
+launching registers at SS, and within 14.4 ps of it at FF
+(``scripts/hold_branches_report.tcl``). A write path whose launching register
+is late in its cone's spread sees its capture clock earlier than that. In
+run ``rel_1_1`` the worst such paths started at ``g_pair[4].u_pair.r_forward_2``
+(441.3 ps, against a mean of 418.6 ps for the 418 registers of ``g_pair[4]``).
 A later macro clock would give those paths setup margin but take hold margin
-from the register files' pins, which need hold at every corner, and it is
-not used.
+from the register files' pins, which need hold at every corner, so it is not
+used.
 
 Resets
 ------

@@ -251,6 +251,51 @@ and clock-tree figures use estimated wires, the routed figures extracted ones.
      - 4
      -
      - ``release_1_1.rst``
+   * - ``correlation_rel_1_1``
+     - ``scripts/correlation.tcl`` on ``rel_1_1``'s last database
+     - global-route estimate against extracted wires: setup up to -25.1,
+       slew up to +25.1% of the limit, capacitance +24.4% at p95
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``correlation_rel_1_1.rst``
+   * - ``eco_incremental_2``, ``eco_incremental_3``
+     - ``runs/eco_incremental_round.tcl`` on ``rel_1_1``'s second ECO input
+     - stopped: DRT-1231 twice, then 2,030 and 1,323 violations from the
+       fifth pass to the 64th
+     -
+     -
+     -
+     -
+     - 2,030 and 1,323
+     -
+     - ``eco_incremental.rst``
+   * - ``trial_1_2``
+     - ``2dab4ff``, clean clone, ``rel_1_1``'s synthesis and global
+       placement, ``make signoff THREADS=8``
+     - ``signoff run``: every check passed but the two stale rows of
+       ``signoff/pending``; own checks, view check and records passed
+     - +5.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 9,540.6 of cells, 59,588 cells
+     - ``release_1_2.rst``
+   * - ``rel_1_2``
+     - ``df8817e``, clean clone, empty build, ``make signoff THREADS=8``
+     - ``make signoff``: SIGNOFF PASS, and SIGNOFF PASS with ``--release``;
+       own checks, view check and records passed
+     - +5.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 9,540.6 of cells, 59,588 cells
+     - ``release_1_2.rst``
 
 The ``route_e5`` run's RTL predates commit ``9658544``, which moved the pass
 threshold select out of the first engine's cycle. Runs ``route_check``,
