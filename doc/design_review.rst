@@ -213,3 +213,81 @@ script or sign-off check that covers it. Bench runs are named by their
      - The outline is sized from the synthesized area plus 1,250 um2 of hold
        buffers and 400 um2 of repeaters, at 52%.
      - Outline derivation in the specification and the run table.
+
+ECO 1
+-----
+
+ECO 1 was read, from the requirements, the specification and the patch, by a
+reviewer who had no part in the change. No fault was found in the RTL. The
+rows below are the weaknesses found in the bench and the documents, and what
+was done about each. ``saturation`` is a run of the revision 1 bench, and the
+make targets build from the patched copy that ``make eco-source`` makes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Every boundary of the storm is both an overrun and a short epoch, so
+       the two counts read the same at every step. A netlist in which each
+       count's hold is gated by the other count passes.
+     - bench
+     - ``saturation`` starts with three short epochs and no overrun, so
+       ``SHORT_EPOCHS`` reaches 0xFFFF while ``OVERRUNS`` is 65,532. Both
+       are read there and after one more overrun, which only ``OVERRUNS``
+       counts.
+     - ``saturation``, ``make eco-saturation``
+   * - E2
+     - The read aimed at the first ring cycle of the ready core after the
+       mid-storm reset is never taken, and a read that is not taken returns
+       0, so it cannot see a count that survived the reset.
+     - bench
+     - Both counts are read back to back from that ring cycle. The first
+       taken read of each must return 0, and the first taken read must come
+       within two handshake rounds (200 ns).
+     - ``saturation``
+   * - E3
+     - The strobe latency was taken from the model's own strobe queue and
+       read 4 by construction.
+     - bench
+     - The bench keeps the edges at which the model reads each slot in a
+       queue per slot and measures every strobe from the oldest entry.
+     - Every bench run
+   * - E4
+     - The system bench has ``RING_NODE`` = 0, so the node field of ``ID``
+       is never seen. No run makes ``CUT_GRANTS`` wrap, and only the
+       ``+cuts`` form makes ``CUT_SLOTS`` wrap.
+     - bench
+     - ``make eco-ring-unit`` runs the ring unit bench (node 37) on the
+       patched RTL. The ``+cuts`` form sends random reports during its first
+       1,500 overruns, and fails unless ``CUT_GRANTS`` wraps. Open: the
+       ``+cuts`` form takes about 60 s, more than the 40 s of the whole run
+       list, so it stays a make target and the run list checks neither wrap.
+       No system bench build with a nonzero ``RING_NODE`` was added.
+     - ``make eco-ring-unit``, ``make eco-saturation``
+   * - E5
+     - *Schedule engine test plan*, Runs, has no row for ``saturation``, and
+       its sentence on the strobe latency check no longer held.
+     - document
+     - Rows for ``saturation`` and the three ECO targets, and the latency
+       sentence rewritten to match E3.
+     - None (document)
+   * - E6
+     - *Schedule engine interface*, Registers, gives the reset value of
+       ``ID`` as a base whose bits 15:8 are 0 plus a revision number.
+     - document
+     - The row gives ``0x5C4E0000 + 256 * revision + RING_NODE`` and the
+       value for each revision.
+     - ``saturation`` (node 0), ``make eco-ring-unit`` (node 37)
+   * - E7
+     - The model now starts the next schedule at an overrun that comes before
+       row 0 has loaded, where it stopped the run before.
+     - none
+     - None needed. The RTL of both revisions starts the next schedule at
+       that boundary, and the specification's new sentences describe it.
+     - ``saturation`` (every storm boundary after the first)

@@ -345,8 +345,10 @@ Registers
    * - 0x00
      - ``ID``
      - read
-     - ``0x5C4E0000 + RING_NODE``
-     - block identifier
+     - ``0x5C4E0000 + 256 * revision + RING_NODE``, that is
+       ``0x5C4E0000 + RING_NODE`` in revision 0 and ``0x5C4E0100 + RING_NODE``
+       in revision 1 (see `Revisions`_)
+     - block identifier and revision
    * - 0x01
      - ``CTRL``
      - read, write
@@ -415,8 +417,10 @@ Registers
      - 0
      - length of the last completed or cut schedule in ``clk`` cycles
 
-Counts are 16 bits wide and wrap, except ``EPOCHS`` and ``COMMIT``, which are
-32 bits wide. Unused high bits read as 0. Status registers read the ring
+``EPOCHS`` and ``COMMIT`` are 32 bits wide, and the other counts 16 bits.
+``CUT_SLOTS``, ``CUT_GRANTS``, ``EPOCHS`` and ``COMMIT`` wrap. Whether
+``OVERRUNS`` and ``SHORT_EPOCHS`` wrap or saturate depends on the revision (see
+`Revisions`_). Unused high bits read as 0. Status registers read the ring
 domain's copy, which a handshake round refreshes about every 100 ns, so a
 value can be up to two rounds old. The core's reset clears that copy within
 four ring cycles of the synchronized core reset asserting, that is within
@@ -429,6 +433,30 @@ either the old committed set or the new one, never a mix. A boundary edge that
 comes less than one ring period plus two ``clk`` periods after the ring edge
 that takes the commit always uses the old set, since the bundled registers load
 only when a round starts and the request passes a two-stage synchronizer.
+
+Revisions
+~~~~~~~~~
+
+Two revisions of the block exist, each with its own database. Revision 1
+(ECO 1) changes release 1.2 (revision 0) in metal only, and differs from it in
+the rows below alone. Bits 15:8 of ``ID`` hold the revision number, so you can
+read ``ID`` to find out which database you have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``ID``
+     - ``OVERRUNS`` and ``SHORT_EPOCHS`` at 0xFFFF
+   * - release 1.2 (revision 0)
+     - ``0x5C4E0000 + RING_NODE``
+     - wrap to 0 at the next count
+   * - revision 1 (ECO 1)
+     - ``0x5C4E0100 + RING_NODE``
+     - hold at 0xFFFF (saturate)
+
+In both revisions a core reset clears the two counts. Every other register
+behaves the same in both.
 
 Where requests meet
 -------------------

@@ -234,13 +234,18 @@ The overrun count is incremented, and the running schedule is cut:
 * No later pass starts. If the cut pass is not the last pass, no fold takes
   place, and the unserved demand stays in the scheduled set.
 * The next schedule starts at the edge after the last write of the cut
-  schedule, with the configuration sampled at the overrun boundary. At that
+  schedule, with the configuration sampled at the overrun boundary. If no row
+  had been loaded, it starts at the overrun boundary itself. At that
   start the accumulating set toggles as usual, so the set that still holds the
   unserved demand becomes the accumulating set, and no demand is lost.
 * Ingest is not stalled during the drain.
 
 A short epoch is counted at every boundary that comes less than 2,048 cycles
 after the previous one.
+
+Pulses can come as often as every second edge. In a run of such pulses every
+boundary after the first comes before row 0 of the running schedule has loaded,
+so it is an overrun and a short epoch, and it starts the next schedule at once.
 
 The store delivers each written slot at most once, at the boundary of that slot
 in the epoch that reads its half (see `Schedule store`_). A slot whose last
@@ -252,6 +257,24 @@ is the only demand that the block loses, apart from saturation at 255.
 
 Written bits are cleared when a slot is delivered and when the half is handed to
 a writer, so no permutation is ever output twice or from an older schedule.
+
+The overrun and short-epoch counts are 16 bits wide, and what they do at
+0xFFFF depends on the revision of the block, which bits 15:8 of the ``ID``
+register give. A core reset clears both counts in every revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - overrun and short-epoch counts at 0xFFFF
+   * - release 1.2 (revision 0)
+     - wrap to 0 at the next count
+   * - revision 1 (ECO 1)
+     - hold at 0xFFFF (saturate)
+
+The cut-off counts, the epoch count and the last schedule length behave the
+same in both revisions. The cut-off counts wrap at 16 bits and the epoch count
+at 32 bits.
 
 Schedule store
 --------------

@@ -12,9 +12,12 @@ drops those that the pins contradict. The register-file models beside the
 design stop the run when a macro sees a read and a write of one address at one
 edge. The RTL assertions stay armed once both resets have acted.
 
-Every run also checks, without the model, that no output appears twice in a
-permutation, that each strobe comes 4 cycles after the edge that samples its
-slot boundary, and that ``sch_perm`` and ``sch_slot`` hold between strobes.
+Every run also checks, without the model's predicted outputs, that no output
+appears twice in a permutation and that ``sch_perm`` and ``sch_slot`` hold
+between strobes. It also measures each strobe from the edge at which the
+model reads its slot, kept in a queue per slot, and requires 4 cycles. This
+latency check does not use the model's strobe queue, so it stands apart from
+the model's own check of ``sch_valid``.
 
 You run the bench with ``signoff run signoff/sched.toml --only bench``. Each
 run is one ``+test`` argument of the bench in the design description and
@@ -70,6 +73,42 @@ Runs
      - 48 core resets at stepped phases under a stream of status reads, and 12
        commits whose boundary comes two ``clk`` edges after the next ring
        edge.
+   * - ``saturation`` (revision 1 bench only)
+     - Three short epochs 948 cycles apart with no overrun, then a storm of
+       pulses every second edge that takes ``SHORT_EPOCHS`` to 0xFFFE and
+       ``OVERRUNS`` to 65,531. One more overrun takes ``SHORT_EPOCHS`` to
+       0xFFFF, and the next is counted by ``OVERRUNS`` alone. Both counts are
+       read at each step. 2,000 more boundaries follow,
+       with reads while both hold at 0xFFFF, and a 64-cycle core reset in
+       mid-storm. After the reset, both counts are read back to back from the
+       first ring cycle of the ready core. The first taken read of each must
+       be 0, and the first taken read must come within two handshake rounds.
+       A 500-pulse storm then counts
+       from 0 again. ``ID`` is read at the start and the end.
+
+The revision 1 bench has ``RING_NODE`` = 0 and runs only the short form of
+``saturation``. The table below lists the targets that cover the rest of
+ECO 1. Each one builds from the patched copy that ``make eco-source`` makes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - target
+     - what it checks
+   * - ``make eco-saturation``
+     - ``saturation`` with ``+cuts`` (about 60 s). Every overrun comes after
+       row 0 has loaded and cuts pass 0. Random reports of up to 255 slots
+       during the first 1,500 overruns put grants into the cut slots, so
+       ``CUT_GRANTS`` is read across its wrap at 65,535 (the run fails if it
+       never wraps). ``CUT_SLOTS`` wraps three times in the same storm.
+   * - ``make eco-saturation-release``
+     - The same run on the release 1.2 RTL. It passes only when the run fails
+       on ``OVERRUNS`` or ``SHORT_EPOCHS``.
+   * - ``make eco-ring-unit``
+     - The ring unit bench ``ring_tb`` on the patched RTL, with node 37, so
+       that ``ID`` is checked with a nonzero node field. It passes when the
+       last line is ``RING TB PASS``.
 
 Mutants
 -------
