@@ -223,9 +223,14 @@ $(BUILD)/reports/%.png: $(BUILD)/%.odb flow/scripts/picture.tcl
 
 picture: $(BUILD)/reports/5_route.png
 
-# The whole flow, then sign-off and the project's own checks
+# The whole flow, then sign-off and the project's own checks, for the release and ECO 1
 # The own checks run whatever sign-off gives, and either failing fails the target.
-signoff: finish views
+# The release's sign-off runs while the ECO is built.
+.PHONY: signoff-release signoff-eco
+signoff:
+	$(MAKE) -k -j 2 signoff-release signoff-eco
+
+signoff-release: finish views
 	status=0; \
 	signoff run signoff/sched.toml -j $(THREADS) --out build/signoff/sched || status=1; \
 	$(MAKE) -k own-checks own-routed-checks own-checks-cases own-routed-checks-cases || status=1; \
@@ -233,11 +238,23 @@ signoff: finish views
 	$(MAKE) -k records records-cases || status=1; \
 	exit $$status
 
+signoff-eco: eco-1 eco-synth eco-views
+	status=0; \
+	signoff run signoff/eco_1.toml -j $(THREADS) --out build/signoff/eco_1 || status=1; \
+	$(MAKE) -k eco-own-checks eco-own-checks-cases || status=1; \
+	$(MAKE) -k eco-check-views eco-check-views-cases || status=1; \
+	$(MAKE) -k eco-saturation eco-saturation-release eco-ring-unit || status=1; \
+	$(MAKE) -k eco-timing eco-picture || status=1; \
+	exit $$status
+
 include scripts/own_checks.mk
 include scripts/own_layout_checks.mk
 include scripts/own_latency.mk
 include scripts/records.mk
 include scripts/clock_records.mk
+include scripts/eco_source.mk
+include scripts/eco_checks.mk
+include eco/eco_1.mk
 
 # Own checks that need no routed wires, and those that do
 own-checks: own-utilization own-latency
@@ -265,7 +282,7 @@ define ci_step
 endef
 
 ci:
-	$(call ci_step,landing checks,$(MAKE) -k -j 2 ci-rtl ci-layout ci-own)
+	$(call ci_step,landing checks,$(MAKE) -k -j 3 ci-rtl ci-eco ci-layout ci-own)
 
 ci-rtl:
 	$(call ci_step,RTL sign-off,signoff run signoff/sched.toml -j $(CI_THREADS) --out build/signoff/ci --only $(CI_CHECKS))

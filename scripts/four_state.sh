@@ -17,9 +17,13 @@ for tool in iverilog vvp jq timeout; do
 done
 
 # Collect the RTL and the macro models
-mapfile -t rtl < <(jq -r '.files[]' design.json)
-[[ ${#rtl[@]} -gt 0 ]] || fail "no RTL files in design.json"
-sources=("${rtl[@]}" tb/macros/fakeregfile_64x64.sv tb/macros/fakeregfile_128x64.sv tests/four_state/four_state_tb.sv)
+design=${DESIGN_JSON:-design.json}
+root=${SOURCE_ROOT:+${SOURCE_ROOT%/}/}
+[[ -f $design ]] || fail "no design description $design"
+mapfile -t rtl < <(jq -r '.files[]' "$design")
+[[ ${#rtl[@]} -gt 0 ]] || fail "no RTL files in $design"
+sources=("${rtl[@]}" "${root}tb/macros/fakeregfile_64x64.sv" "${root}tb/macros/fakeregfile_128x64.sv"
+  "${root}tests/four_state/four_state_tb.sv")
 for file in "${sources[@]}"; do
   [[ -f $file ]] || fail "no file $file"
 done

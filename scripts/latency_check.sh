@@ -23,10 +23,13 @@ for limit in "$row_limit" "$output_limit"; do
 done
 
 # Collect the RTL, the macro models and the clock gate model
-mapfile -t rtl < <(jq -r '.files[]' design.json)
-[[ ${#rtl[@]} -gt 0 ]] || fail "no RTL files in design.json"
-sources=("${rtl[@]}" tb/macros/fakeregfile_64x64.sv tb/macros/fakeregfile_128x64.sv
-  tests/unit/ICGx1_ASAP7_75t_R.sv tests/latency/latency_tb.sv)
+design=${DESIGN_JSON:-design.json}
+root=${SOURCE_ROOT:+${SOURCE_ROOT%/}/}
+[[ -f $design ]] || fail "no design description $design"
+mapfile -t rtl < <(jq -r '.files[]' "$design")
+[[ ${#rtl[@]} -gt 0 ]] || fail "no RTL files in $design"
+sources=("${rtl[@]}" "${root}tb/macros/fakeregfile_64x64.sv" "${root}tb/macros/fakeregfile_128x64.sv"
+  "${root}tests/unit/ICGx1_ASAP7_75t_R.sv" "${root}tests/latency/latency_tb.sv")
 for file in "${sources[@]}"; do
   [[ -f $file ]] || fail "no file $file"
 done

@@ -2,7 +2,7 @@
 
 OWN_DB       ?= build/sched/final/6_final.odb
 OWN_NETLIST  ?= build/sched/final/6_final.v
-OWN_WORK      = build/checks
+OWN_WORK     ?= build/checks
 OWN_CASES     = $(OWN_WORK)/cases
 OWN_OPENROAD  = timeout 1h openroad -no_init -no_splash -exit -threads 4
 
