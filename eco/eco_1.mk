@@ -9,6 +9,7 @@ ECO_REPORTS = $(ECO_BUILD)/reports
 ECO_CHECK = env FLOW_HOME=$(FLOW_HOME) $(OPENROAD)
 
 .PHONY: eco-1 eco-synth eco-views eco-timing eco-picture
+.PRECIOUS: $(ECO_STAMPS)/check_%.sha
 
 eco-1: $(ECO_FINAL)/6_final.odb $(ECO_FINAL)/6_final.gds $(ECO_REPORTS)/eco_1_check_func.rpt $(ECO_REPORTS)/eco_1_check_shift.rpt
 eco-synth: $(ECO_BUILD)/synth/1_synth.v

@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 set rerouted {}
 set channel [open $changes]
 foreach line [split [read $channel] \n] {
-  if {[regexp {^  (\S+): (touched|moved by the router)$} $line -> name why]} {
+  if {[regexp {^  (\S+): (touched|released|changed)$} $line -> name why]} {
     dict set rerouted $name $why
   }
 }

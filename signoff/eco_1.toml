@@ -112,9 +112,10 @@ reason = "test_mode bypasses the reset synchronizers so that scan controls the r
 [frozen]
 start = "build/sched/final/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-# The ECO routes its nets on M2 to M7 through V1 to V6, so only those layers change
-layers = ["M1", "V7", "M8", "V8", "M9"]
-reason = "the change is wired on the spare cells placed in release 1.2, and its nets are routed on M2 to M7 through V1 to V6, so cells, pins, M1 and the power straps on M8 and M9 stay as they were"
+# The ECO's nets run on M2 to M7, and reach the cells' M1 pins through V1,
+# whose M1 enclosures count as M1 shapes, so M1 to M7 and V1 to V6 change
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the change is wired on the spare cells placed in release 1.2, and its nets are routed on M2 to M7 with vias down to the cells' M1 pins, so cells, pins and the power straps on M8 and M9 stay as they were"
 
 # Spare cells only
 [[goal]]
