@@ -238,9 +238,13 @@ signoff-release: finish views
 	$(MAKE) -k records records-cases || status=1; \
 	exit $$status
 
+# The ECO's sign-off and its own checks run side by side
+.PHONY: signoff-eco-checks
 signoff-eco: eco-1 eco-synth eco-views
+	$(MAKE) -k -j 2 eco-signoff signoff-eco-checks
+
+signoff-eco-checks:
 	status=0; \
-	signoff run signoff/eco_1.toml -j $(THREADS) --out build/signoff/eco_1 || status=1; \
 	$(MAKE) -k eco-own-checks eco-own-checks-cases || status=1; \
 	$(MAKE) -k eco-check-views eco-check-views-cases || status=1; \
 	$(MAKE) -k eco-saturation eco-saturation-release eco-ring-unit || status=1; \

@@ -39,23 +39,15 @@ $(ECO_BUILD)/synth/1_synth.v: $(ECO_STAMPS)/synth.sha
 
 # Map the change onto spares, route the nets it touches and splice them in
 # The routing session holds every other net's wires as special wires, so that
-# the router reroutes nothing else.
-ECO_SCRIPTS = eco/eco_1.tcl eco/eco_1_route.tcl eco/eco_1_splice.py eco/eco_1_finish.tcl
+# the router reroutes nothing else, and a held net that a violation involves
+# is released and routed too.
+ECO_SCRIPTS = eco/eco_1.sh eco/eco_1.tcl eco/eco_1_route.tcl eco/eco_1_splice.py eco/eco_1_finish.tcl
 
 $(ECO_STAMPS)/eco.sha: $(FINAL)/6_final.odb FORCE
 	$(call hash,$(FINAL)/6_final.odb $(FINAL)/6_final.def $(ROUTING) flow/scripts/spares.tcl $(ECO_SCRIPTS))
 
 $(ECO_FINAL)/6_final.odb $(ECO_FINAL)/6_final.def $(ECO_FINAL)/6_final.v $(ECO_FINAL)/6_final.spef &: $(ECO_STAMPS)/eco.sha
-	@mkdir -p $(ECO_LOGS)
-	env ECO_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_LOGS)/eco_1.log eco/eco_1.tcl
-	for attempt in 1 2 3 4; do \
-	  env ECO_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_LOGS)/eco_1_route_$$attempt.log eco/eco_1_route.tcl && break; \
-	  grep -q 'ECO route: releasing' $(ECO_LOGS)/eco_1_route_$$attempt.log && [ $$attempt -lt 4 ] || exit 1; \
-	done
-	$(PYTHON_EXE) eco/eco_1_splice.py $(ECO_BUILD)/eco_1_open.def $(ECO_BUILD)/eco_1_routed.def $(FINAL)/6_final.def \
-	  $(ECO_BUILD)/eco_1_touched.txt $(ECO_BUILD)/eco_1_spliced.def $(ECO_REPORTS)/eco_1_changes.rst \
-	  --released $(ECO_BUILD)/eco_1_released.txt
-	env ECO_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_LOGS)/eco_1_finish.log eco/eco_1_finish.tcl
+	env ECO_BUILD=$(ECO_BUILD) ECO_RELEASE=$(FINAL) THREADS=$(THREADS) TIMEOUT=$(TIMEOUT) PYTHON_EXE=$(PYTHON_EXE) eco/eco_1.sh
 
 $(ECO_FINAL)/6_final.gds: $(ECO_FINAL)/6_final.def flow/scripts/stream.py
 	env GDS_ALLOW_EMPTY='fakeregfile_.*' $(PYTHON_EXE) flow/scripts/stream.py $(FLOW_HOME)/platforms/asap7 $< $@

@@ -66,13 +66,14 @@ def shapes(entry):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("open_def", help="connected DEF with the touched nets unrouted")
+    parser.add_argument("base_def", help="DEF that the route started from")
     parser.add_argument("routed_def", help="DEF of the routing session")
     parser.add_argument("release_def", help="DEF of the release")
     parser.add_argument("touched", help="list of touched nets")
     parser.add_argument("output", help="spliced DEF")
     parser.add_argument("report", help="table of the change")
     parser.add_argument("--released", help="held nets released after a violation, with the router's line")
+    parser.add_argument("--batch", help="nets routed in this route, if not the touched ones")
     args = parser.parse_args()
 
     with open(args.touched) as handle:
@@ -85,10 +86,13 @@ def main():
                     name, _, reason = line.strip().partition(" ")
                     released[name] = reason
     print(f"eco_1_splice: {len(touched)} touched nets, {len(released)} released after a violation")
-    routed = touched + list(released)
+    routed = touched
+    if args.batch:
+        with open(args.batch) as handle:
+            routed = [line.split()[0] for line in handle if line.strip()]
 
     # Take the touched nets' routing and the via definitions from the routing session
-    open_lines, open_spans = sections(args.open_def)
+    open_lines, open_spans = sections(args.base_def)
     routed_lines, routed_spans = sections(args.routed_def)
     open_nets = entries(open_lines, open_spans["NETS"])
     routed_nets = entries(routed_lines, routed_spans["NETS"])
@@ -121,7 +125,7 @@ def main():
     output += open_lines[open_spans["NETS"][1]:]
     with open(args.output, "w") as handle:
         handle.writelines(output)
-    print(f"eco_1_splice: wrote {args.output}, {len(routed_vias) - len(open_vias)} new vias")
+    print(f"eco_1_splice: wrote {args.output}, {len(routed)} nets from the route, {len(routed_vias) - len(open_vias)} new vias")
 
     # Compare the cells and nets with the release
     release_lines, release_spans = sections(args.release_def)

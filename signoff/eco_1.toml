@@ -135,8 +135,9 @@ figure = "cells_moved"
 max = 0
 
 # The change touches 108 nets: 47 new gate outputs, 42 register outputs and 6
-# other nets that gain or lose loads, and 13 spare tie nets. The router may
-# need a few held nets released as well, so the ceiling is 10% above.
+# other nets that gain or lose loads, and 13 spare tie nets. Held nets that a
+# violation involves are routed again too (3 on the trial), so the ceiling
+# allows 10% over the 108.
 [[goal]]
 figure = "nets_rerouted"
 max = 119
