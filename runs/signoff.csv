@@ -1,4 +1,18 @@
 name,figure,value
+eco_1,bench_schedule_cycles,848
+eco_1,cell_area_um2,9540.6
+eco_1,core_area_um2,35179.6
+eco_1,die_area_um2,35594.1
+eco_1,excepted_endpoints,980
+eco_1,exceptions,36
+eco_1,hold_slack_ns,0.005582
+eco_1,max_delays_ns,19.176
+eco_1,period_ns,1.176
+eco_1,power_mw,96.8725
+eco_1,setup_slack_ns,0.005593
+eco_1,synth_cells,51065
+eco_1,timed_endpoints,55984
+eco_1,wire_length_um,487995
 sched,bench_schedule_cycles,848
 sched,cell_area_um2,9540.6
 sched,core_area_um2,35179.6
