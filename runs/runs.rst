@@ -296,6 +296,33 @@ and clock-tree figures use estimated wires, the routed figures extracted ones.
      - 0
      - 9,540.6 of cells, 59,588 cells
      - ``release_1_2.rst``
+   * - ``eco_1_special``
+     - ``3aff2ae``, working build, ECO 1 on ``rel_1_2``'s final database,
+       other nets held as special wires
+     - ``signoff run`` of ``signoff/eco_1.toml``: routing (27 corner
+       spacing and end-of-line violations with held wires), DRC (3 of
+       M3.S.6), frozen (V1 counted on M1) and record (no rows) failed; the
+       rest passed
+     - +5.6
+     - 0
+     - +5.6
+     - 0
+     - 27
+     - 9,540.6 of cells, 47 spares used
+     - ``eco_1.rst``
+   * - ``eco_1_trial``
+     - ``5b77c6e``, working build, ECO 1 on ``rel_1_2``'s final database,
+       other nets held as obstructions, ``make eco-1 THREADS=10``
+     - ECO stage in 3 routes, 111 nets changed; ``signoff run --record``
+       (routing, DRC, frozen, slack, power and the other figure checks
+       passed) and the full ``signoff run`` of ``signoff/eco_1.toml``
+     - +5.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 9,540.6 of cells, 47 spares used
+     - ``eco_1.rst``
 
 The ``route_e5`` run's RTL predates commit ``9658544``, which moved the pass
 threshold select out of the first engine's cycle. Runs ``route_check``,

@@ -8,26 +8,61 @@ block at 850 MHz with five chained matching engines, 16 demand macros and 8
 schedule-store macros on an L-shaped outline, whose notch holds the crossbar
 configuration block.
 
-![final layout](runs/rel_1_2.png)
+Two databases are built from one checkout. Release 1.2's database comes
+from `rtl/` and the flow as they were released, and `make` still rebuilds it
+exactly. ECO 1 (revision 1) is a metal-only change on that routed database:
+`OVERRUNS` and `SHORT_EPOCHS` saturate at 0xFFFF, and `ID` reads
+0x5C4E0100 + `RING_NODE`. Its logic is built from 47 spare gates already
+placed in release 1.2. Only the 108 nets that it touches, and three held
+nets that the design rules needed, are routed again. The ECO's database is
+the one to hand off as release 1.3. The interface description and the
+specification give each revision's behaviour.
 
-Final layout of the closing run `rel_1_2`: demand macros in the west columns
-and the far arm, store macros along the notch, signal wires on M2 to M7.
+![ECO 1](runs/eco_1.png)
 
-The block is **signed off**. The closing run `rel_1_2`, one
-`make signoff THREADS=8` from an empty build of commit `df8817e` in a clean
-clone, gave **SIGNOFF PASS** (29 checks passed, 5 not applicable), with an
-empty `signoff/pending`. `signoff run --release` on the same database also gave SIGNOFF PASS. Every own check, the view check and
-the records passed on the same run, each bad case failing as it must. The
-flow now repairs at global route against the clock nets' own routes, with
-margins set from a measured correlation, and times its last route on the
-extracted wires before anything reaches sign-off.
+ECO 1 on release 1.2's layout: the used spare gates in red, the touched nets
+in blue, the three held nets released for the design rules in orange, free
+spares in grey.
 
-Release 1.2 is the commit whose message begins "Release 1.2". The record of
-the release is `runs/release_1_2.rst`, and the run table is `runs/runs.rst`.
+**Release 1.2 is signed off. ECO 1 is not signed off yet.** Its stage, its
+sign-off configuration (`signoff/eco_1.toml`) and its own checks are in
+place. On a trial of the ECO stage on `rel_1_2`'s final database
+(`eco_1_trial`), `signoff run` of the ECO's configuration gave SIGNOFF PASS
+(30 passed, 4 not applicable), and every own check, the view check and the
+saturation tests passed (`runs/eco_1.rst`). The closing run `rel_1_3` has
+not been run: one `make signoff THREADS=8` of the release
+commit from an empty build, which rebuilds release 1.2, applies the ECO and
+signs off both, followed by `signoff run --release` on both. Release 1.3
+will be the commit whose message begins "Release 1.3". The record of the
+change is `runs/eco_1.rst`, the run table is `runs/runs.rst`, and release
+1.2's record is `runs/release_1_2.rst`.
 
 The RTL is frozen at commit `9658544`, and the outline is fixed at
 230.472 x 154.440 um (35,594 um2 of bounding box, `die_area_um2` in the
 specification's locked limits).
+
+## ECO 1 against release 1.2
+
+Figures of ECO 1 are from run `eco_1_trial` (`make eco-1` of commit
+`5b77c6e` on `rel_1_2`'s final database in the working build, and
+`signoff run` on it). Release 1.2's are from `rel_1_2`. Slack in ps, with
+the specification's 5% OCV and uncertainties, from the ECO's timing check
+(`eco/eco_1_check.tcl`, both modes) and `signoff run`.
+
+| figure | release 1.2 | ECO 1 |
+| --- | --- | --- |
+| setup, `clk`, SS | +5.6 | +5.6 |
+| hold, `clk`, FF / TT / SS | +5.6 / +16.9 / +29.0 | +5.6 / +16.9 / +29.0 |
+| setup and hold, `ring_clk`, SS | +4,560.5 and +37.3 | +4,560.5 and +37.3 |
+| slew and capacitance violations | 0 | 0 |
+| cells added, removed, moved or resized | | 0 (sign-off `frozen`) |
+| spare gates used | 0 of 474 | 47 (23 NOR2, 21 NAND2, 3 INV) in 13 clusters |
+| nets rerouted | | 111 (108 touched, 3 released for the design rules), ceiling 119 |
+| layers changed | | M2 to M7 and V1 to V6 (V1's M1 enclosures); V7, M8, V8, M9 frozen |
+| equivalence | with `rtl/` | with the resynthesized patched RTL: pass |
+| power at TT, workload run | 96.87 mW | 96.87 mW |
+| wire length | 486,595 um | 487,995 um |
+| `signoff run` | SIGNOFF PASS (`rel_1_2`) | SIGNOFF PASS on `eco_1_trial`, not yet on a closing run |
 
 ## Targets and results
 
@@ -79,14 +114,18 @@ SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global placement, then `signoff run --early` and the floorplan check on a legalized copy of that placement, and the own checks that need no routing on the placement itself, each with its bad case. Every step prints its time. `.ci/run` calls it. |
+| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants` with both configurations (the ECO's on the patched copy) beside the flow through global placement, then `signoff run --early` and the floorplan check on a legalized copy of that placement, and the own checks that need no routing on the placement itself, each with its bad case. Every step prints its time. `.ci/run` calls it. |
 | `make place` | synthesis, floorplan, power grid, scan and global placement (`make global-place`), then spare cells and timing repair into `build/sched` |
 | `make cts`, `make route`, `make eco` | clock trees; global routing, repaired against the clock nets' own routes, decaps and detailed routing; the two ECO rounds on the extracted wires and the routed timing check, which stops make on a setup, hold, slew or capacitance miss |
 | `make finish` | fill, final database and netlist, GDS |
 | `make views` | hand-off views in `build/views`: GDS, LEF abstract, netlist, SDC by mode, late and early Liberty and SPEF at SS, TT and FF, scan chain order |
 | `make check-views` | the view check: LEF and GDS against each other, the chain view against the netlist, and the port arcs and earliest and latest output arrivals of each model against the routed block |
 | `make records` | cells of every stage by kind, the worst sign-off paths, and the table and picture of the non-leaf clock nets, into `build/records` |
-| `make signoff` | rebuilds everything to GDS and the views, runs the full sign-off, every own check with its bad case, the view check and the records |
+| `make eco-source` | the patched copy of `rtl/`, `model/`, `tb/` and `tests/` in `build/eco_1/src`, from `eco/eco_1.patch` |
+| `make eco-1` | ECO 1 on release 1.2's final database: spare gates placed by query, the touched nets routed with every other net's wires held, the ECO's database, netlist, GDS and SPEF in `build/eco_1/final`, and its timing check in both modes at SS, TT and FF, which stops make on any miss |
+| `make eco-synth`, `make eco-views` | the resynthesized patched RTL for equivalence; the ECO's hand-off views in `build/eco_1/views` |
+| `make eco-saturation`, `make eco-saturation-release`, `make eco-ring-unit` | the long saturation test on the patched RTL, the same test failing on release 1.2's RTL, and the ring unit bench at node 37 |
+| `make signoff` | rebuilds release 1.2 to GDS and its views, applies ECO 1 and builds its views, runs `signoff run` with `signoff/sched.toml` and `signoff/eco_1.toml`, every own check with its bad case and the view check on both, and the records |
 | `make own-checks`, `make own-routed-checks` | scan shift, four-state simulation, SLVT share, utilization of the L, latency bounds and floorplan note; clock tree on extracted wires |
 
 `build/` is meant to be a link to a folder under `/var/cache`. Every stage
@@ -119,6 +158,33 @@ early in a session.
 | `runs/` | run table, records and layout pictures |
 
 ## Closed and open
+
+Done for ECO 1 (`runs/eco_1.rst`), on trial run `eco_1_trial`:
+
+- **The change.** `eco/eco_1.patch` with its bench run `saturation` (by
+  traffic, about 1.4 s), the long form `make eco-saturation` (55 s, cut
+  overruns and `CUT_SLOTS` and `CUT_GRANTS` wraps), the same test failing
+  on release 1.2's RTL (`make eco-saturation-release`) and the ring unit
+  bench at node 37 (`make eco-ring-unit`). An independent review found no
+  RTL fault, and its bench and document findings E1 to E6 were fixed
+  (*Design review*, ECO 1).
+- **The ECO stage.** 47 spare gates chosen by query, 111 nets routed with
+  every other net held as obstructions, equivalence with the resynthesized
+  patched RTL, timing unchanged in both modes at SS, TT and FF, no cell
+  added, removed, moved or resized, and V7, M8, V8 and M9 untouched.
+- **Its sign-off configuration** `signoff/eco_1.toml`, its rows in
+  `runs/signoff.csv`, the own checks and the view check on the ECO
+  (`scripts/eco_checks.mk`), and `ci-eco` in CI.
+
+Open for ECO 1:
+
+- **The closing run `rel_1_3`** and `signoff run --release` on both
+  configurations, then `--record` from the closing run. Until then ECO 1 is
+  not signed off.
+- The bench run list covers neither the `CUT_SLOTS` nor the `CUT_GRANTS`
+  wrap (only `make eco-saturation` does, in 55 s, over the bench's 40 s),
+  and the node field of `ID` only in the ring unit bench, since the system
+  bench cannot set `RING_NODE`.
 
 Closed in release 1.2 (`runs/release_1_2.rst`):
 
@@ -171,7 +237,9 @@ Open:
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
-Noticed and left alone: the kit's Liberty files give STA-1111 warnings on
-every stage; the register-file macros stream as empty cells; the signal
+Noticed and left alone: every make that reaches the final database runs the
+release's two ECO rounds again (each copies its input, whose date is older
+than its stamp, about 2.5 min), which changes nothing in the database; the
+kit's Liberty files give STA-1111 warnings on every stage; the register-file macros stream as empty cells; the signal
 nets that the detailed router detours 2.5 to 4.5 times their guide rise in
 slew far beyond any margin and are left to the ECO round.
