@@ -323,6 +323,20 @@ and clock-tree figures use estimated wires, the routed figures extracted ones.
      - 0
      - 9,540.6 of cells, 47 spares used
      - ``eco_1.rst``
+   * - ``trial_1_3``
+     - ``bb76c36``, clean clone, empty build, ``make signoff THREADS=8``
+     - release 1.2 rebuilt with a final DEF identical to ``rel_1_2``'s;
+       SIGNOFF PASS for ``sched`` (29 passed) and for ``eco_1`` (30
+       passed); ECO stage in 3 routes, 111 nets; own checks, view checks,
+       records and saturation tests passed; stopped during the ECO's last
+       timing report
+     - +5.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 9,540.6 of cells, 47 spares used
+     - ``eco_1.rst``
 
 The ``route_e5`` run's RTL predates commit ``9658544``, which moved the pass
 threshold select out of the first engine's cycle. Runs ``route_check``,

@@ -29,8 +29,12 @@ sign-off configuration (`signoff/eco_1.toml`) and its own checks are in
 place. On a trial of the ECO stage on `rel_1_2`'s final database
 (`eco_1_trial`), `signoff run` of the ECO's configuration gave SIGNOFF PASS
 (30 passed, 4 not applicable), and every own check, the view check and the
-saturation tests passed (`runs/eco_1.rst`). The closing run `rel_1_3` has
-not been run: one `make signoff THREADS=8` of the release
+saturation tests passed (`runs/eco_1.rst`). A full trial of `make signoff
+THREADS=8` from an empty build of commit `bb76c36` (`trial_1_3`) rebuilt
+release 1.2's final DEF identical to `rel_1_2`'s and gave SIGNOFF PASS for
+both configurations, with every own check, view check and saturation test
+passing; it was stopped during the ECO's last timing report. The closing
+run `rel_1_3` has not been run: one `make signoff THREADS=8` of the release
 commit from an empty build, which rebuilds release 1.2, applies the ECO and
 signs off both, followed by `signoff run --release` on both. Release 1.3
 will be the commit whose message begins "Release 1.3". The record of the
