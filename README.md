@@ -24,22 +24,25 @@ ECO 1 on release 1.2's layout: the used spare gates in red, the touched nets
 in blue, the three held nets released for the design rules in orange, free
 spares in grey.
 
-**Release 1.2 is signed off. ECO 1 is not signed off yet.** Its stage, its
-sign-off configuration (`signoff/eco_1.toml`) and its own checks are in
-place. On a trial of the ECO stage on `rel_1_2`'s final database
-(`eco_1_trial`), `signoff run` of the ECO's configuration gave SIGNOFF PASS
-(30 passed, 4 not applicable), and every own check, the view check and the
-saturation tests passed (`runs/eco_1.rst`). A full trial of `make signoff
-THREADS=8` from an empty build of commit `bb76c36` (`trial_1_3`) rebuilt
-release 1.2's final DEF identical to `rel_1_2`'s and gave SIGNOFF PASS for
-both configurations, with every own check, view check and saturation test
-passing; it was stopped during the ECO's last timing report. The closing
-run `rel_1_3` has not been run: one `make signoff THREADS=8` of the release
-commit from an empty build, which rebuilds release 1.2, applies the ECO and
-signs off both, followed by `signoff run --release` on both. Release 1.3
-will be the commit whose message begins "Release 1.3". The record of the
-change is `runs/eco_1.rst`, the run table is `runs/runs.rst`, and release
-1.2's record is `runs/release_1_2.rst`.
+**Release 1.3 is the commit whose message begins "Release 1.3".** It hands
+off ECO 1's database. Release 1.2 is signed off (run `rel_1_2`). ECO 1 is
+not signed off by this commit: its verdict comes from the closing run
+`rel_1_3`, one `make signoff THREADS=8` of the release commit from an empty
+build, which rebuilds release 1.2, applies the ECO and signs off both,
+followed by `signoff run --release` on both configurations. Its result is
+recorded in later commits, which change only documents and run records.
+
+Before the release commit, a trial of the ECO stage on `rel_1_2`'s final
+database (`eco_1_trial`) gave SIGNOFF PASS for the ECO's configuration (30
+passed, 4 not applicable), with every own check, the view check and the
+saturation tests passing (`runs/eco_1.rst`). A full trial of `make signoff
+THREADS=8` from an empty build of commit `bb76c36` (`trial_1_3`, the same
+code as the release commit) rebuilt release 1.2's final DEF identical to
+`rel_1_2`'s and gave SIGNOFF PASS for both configurations, with every own
+check, view check and saturation test passing; it was stopped during the
+ECO's last timing report. The record of the change is `runs/eco_1.rst`,
+the run table is `runs/runs.rst`, and release 1.2's record is
+`runs/release_1_2.rst`.
 
 The RTL is frozen at commit `9658544`, and the outline is fixed at
 230.472 x 154.440 um (35,594 um2 of bounding box, `die_area_um2` in the
@@ -166,7 +169,7 @@ early in a session.
 Done for ECO 1 (`runs/eco_1.rst`), on trial run `eco_1_trial`:
 
 - **The change.** `eco/eco_1.patch` with its bench run `saturation` (by
-  traffic, about 1.4 s), the long form `make eco-saturation` (55 s, cut
+  traffic, about 1.4 s), the long form `make eco-saturation` (55 to 68 s, cut
   overruns and `CUT_SLOTS` and `CUT_GRANTS` wraps), the same test failing
   on release 1.2's RTL (`make eco-saturation-release`) and the ring unit
   bench at node 37 (`make eco-ring-unit`). An independent review found no
@@ -182,11 +185,11 @@ Done for ECO 1 (`runs/eco_1.rst`), on trial run `eco_1_trial`:
 
 Open for ECO 1:
 
-- **The closing run `rel_1_3`** and `signoff run --release` on both
-  configurations, then `--record` from the closing run. Until then ECO 1 is
-  not signed off.
+- **The closing run `rel_1_3`** of the release commit and `signoff run
+  --release` on both configurations, then `--record` from the closing run.
+  Until its verdict is recorded, ECO 1 is not signed off.
 - The bench run list covers neither the `CUT_SLOTS` nor the `CUT_GRANTS`
-  wrap (only `make eco-saturation` does, in 55 s, over the bench's 40 s),
+  wrap (only `make eco-saturation` does, in 55 to 68 s, over the bench's 40 s),
   and the node field of `ID` only in the ring unit bench, since the system
   bench cannot set `RING_NODE`.
 
