@@ -9,7 +9,11 @@ and ``SHORT_EPOCHS`` hold at 0xFFFF until a core reset, and ``ID`` reads
 
 Figures below come from run ``eco_1_trial``: ``make eco-1`` of commit
 ``5b77c6e`` in the working build, on the final database of ``rel_1_2``,
-which the closing run rebuilds exactly, with 10 threads.
+with 10 threads. The closing run ``rel_1_3`` (release commit ``d4eeed8``,
+8 threads, empty build) rebuilt ``rel_1_2``'s final DEF byte for byte and
+gave the same ECO: its final DEF, spare table, change table, timing reports
+and picture are byte-identical to the trial's, so every figure here is also
+the closing run's (``release_1_3.rst``).
 
 Gates
 -----
@@ -308,10 +312,12 @@ the bars.
 
 Every bad case failed as it must.
 
-Not run here
-------------
+Closing run
+-----------
 
-The closing run ``rel_1_3`` (one ``make signoff THREADS=8`` of the release
-commit from an empty build, which rebuilds ``rel_1_2`` before the ECO) and
-``signoff run --release`` on both configurations have not been run. The
-trial ran at 10 threads on ``rel_1_2``'s own database.
+``rel_1_3`` (``make signoff THREADS=8`` of the release commit ``d4eeed8``
+from an empty build) gave SIGNOFF PASS for ``signoff/eco_1.toml`` with the
+figures above, and ``signoff run --release`` on both configurations
+followed (``release_1_3.rst``). Its saturation tests took 58 s
+(``eco-saturation``) and 59 s (``eco-saturation-release``, failing on the
+release RTL as it must).

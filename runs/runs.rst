@@ -337,6 +337,21 @@ and clock-tree figures use estimated wires, the routed figures extracted ones.
      - 0
      - 9,540.6 of cells, 47 spares used
      - ``eco_1.rst``
+   * - ``rel_1_3``
+     - ``d4eeed8`` (release 1.3), clean clone, empty build, ``make signoff
+       THREADS=8``, then ``signoff run --release`` on both configurations
+     - release 1.2 rebuilt with a final DEF identical to ``rel_1_2``'s, and
+       the ECO's final DEF identical to ``eco_1_trial``'s; SIGNOFF PASS for
+       ``sched`` (29 passed) and ``eco_1`` (30 passed), and with
+       ``--release`` SIGNOFF PASS for both; own checks, view checks, records and
+       saturation tests passed; 111.7 min
+     - +5.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 9,540.6 of cells, 47 spares used
+     - ``release_1_3.rst``
 
 The ``route_e5`` run's RTL predates commit ``9658544``, which moved the pass
 threshold select out of the first engine's cycle. Runs ``route_check``,

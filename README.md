@@ -24,24 +24,18 @@ ECO 1 on release 1.2's layout: the used spare gates in red, the touched nets
 in blue, the three held nets released for the design rules in orange, free
 spares in grey.
 
-**Release 1.3 is the commit whose message begins "Release 1.3".** It hands
-off ECO 1's database. Release 1.2 is signed off (run `rel_1_2`). ECO 1 is
-not signed off by this commit: its verdict comes from the closing run
-`rel_1_3`, one `make signoff THREADS=8` of the release commit from an empty
-build, which rebuilds release 1.2, applies the ECO and signs off both,
-followed by `signoff run --release` on both configurations. Its result is
-recorded in later commits, which change only documents and run records.
-
-Before the release commit, a trial of the ECO stage on `rel_1_2`'s final
-database (`eco_1_trial`) gave SIGNOFF PASS for the ECO's configuration (30
-passed, 4 not applicable), with every own check, the view check and the
-saturation tests passing (`runs/eco_1.rst`). A full trial of `make signoff
-THREADS=8` from an empty build of commit `bb76c36` (`trial_1_3`, the same
-code as the release commit) rebuilt release 1.2's final DEF identical to
-`rel_1_2`'s and gave SIGNOFF PASS for both configurations, with every own
-check, view check and saturation test passing; it was stopped during the
-ECO's last timing report. The record of the change is `runs/eco_1.rst`,
-the run table is `runs/runs.rst`, and release 1.2's record is
+**Release 1.3 (commit `d4eeed8`) is signed off.** It hands off ECO 1's
+database. Its closing run `rel_1_3`, one `make signoff THREADS=8` of the
+release commit from an empty build of a clean clone (111.7 min), rebuilt
+release 1.2's final DEF byte for byte, applied the ECO, and gave SIGNOFF
+PASS for both configurations: `signoff/sched.toml` on release 1.2's
+database (29 passed, 5 not applicable) and `signoff/eco_1.toml` on ECO 1's
+(30 passed, 4 not applicable). `signoff run --release` on the same build
+gave SIGNOFF PASS for both, with nothing open. Every own check, view check,
+record and saturation test passed on both databases. The ECO's final DEF is
+byte-identical to that of the earlier trials (`eco_1_trial`, `trial_1_3`).
+The record of the release is `runs/release_1_3.rst`, that of the change
+`runs/eco_1.rst`, the run table `runs/runs.rst`, and release 1.2's record
 `runs/release_1_2.rst`.
 
 The RTL is frozen at commit `9658544`, and the outline is fixed at
@@ -50,11 +44,11 @@ specification's locked limits).
 
 ## ECO 1 against release 1.2
 
-Figures of ECO 1 are from run `eco_1_trial` (`make eco-1` of commit
-`5b77c6e` on `rel_1_2`'s final database in the working build, and
-`signoff run` on it). Release 1.2's are from `rel_1_2`. Slack in ps, with
-the specification's 5% OCV and uncertainties, from the ECO's timing check
-(`eco/eco_1_check.tcl`, both modes) and `signoff run`.
+Both columns are from the closing run `rel_1_3` (commit `d4eeed8`): slack
+in ps, with the specification's 5% OCV and uncertainties, from `signoff
+run` of each configuration and the ECO's timing check (`eco/eco_1_check.tcl`,
+both modes). Release 1.2's figures equal those of its own closing run
+`rel_1_2`.
 
 | figure | release 1.2 | ECO 1 |
 | --- | --- | --- |
@@ -69,12 +63,16 @@ the specification's 5% OCV and uncertainties, from the ECO's timing check
 | equivalence | with `rtl/` | with the resynthesized patched RTL: pass |
 | power at TT, workload run | 96.87 mW | 96.87 mW |
 | wire length | 486,595 um | 487,995 um |
-| `signoff run` | SIGNOFF PASS (`rel_1_2`) | SIGNOFF PASS on `eco_1_trial`, not yet on a closing run |
+| `signoff run` and `signoff run --release` | SIGNOFF PASS, both (`rel_1_3`, as in `rel_1_2`) | SIGNOFF PASS, both (`rel_1_3`) |
 
 ## Targets and results
 
-Figures are from the closing run `rel_1_2` (commit `df8817e`), from
-`signoff run` unless another source is named.
+These are release 1.2's database, from its closing run `rel_1_2` (commit
+`df8817e`), from `signoff run` unless another source is named. The closing
+run `rel_1_3` rebuilt that database byte for byte and gave the same
+figures. ECO 1's database has the same figures except those in the table
+above and the synthesized cells of the patched RTL (51,065); its mutant
+scores are the same, 90% and 95%.
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
@@ -85,7 +83,7 @@ Figures are from the closing run `rel_1_2` (commit `df8817e`), from
 | slew at every clock tree pin | 60 ps at SS | 52.0 ps at SS, 42.4 ps at FF, no pin over | own clock-tree check |
 | core clock skew | 80 ps at SS (specification, from the hold margin) | 68.9 ps at SS, 40.6 ps at FF; mean insertion 426.5 and 262.5 ps | own clock-tree check |
 | data slew and capacitance | Liberty's 320 ps | no pin over | sign-off `electrical`, routed timing check |
-| recorded figures | within 2% of `runs/signoff.csv` | 16 of 16 items; the file was written from run `trial_1_2` and again, unchanged, from `rel_1_2` | sign-off `record` |
+| recorded figures | within 2% of `runs/signoff.csv` | 16 of 16 items; the file was written from run `trial_1_2` and again, unchanged, from `rel_1_2` and (with ECO 1's rows) from `rel_1_3` | sign-off `record` |
 | standard cells | about 50,000 | 50,505 at synthesis, 59,588 placed with tree, repair and spare cells | sign-off `size`, `placement` |
 | matching engines | 3 to 6 | 5 | `runs/sizing.rst` |
 | schedule time | 1,400 cycles | 848 cycles (`bench_schedule_cycles`) | sign-off `bench` |
@@ -103,8 +101,8 @@ Figures are from the closing run `rel_1_2` (commit `df8817e`), from
 | scan | full scan, chains by placement | 12,250 flops on 9 chains, ordered by clock gate, 79 tied spare flops off the chains; shift and exit sequence pass | own scan shift check |
 | spare cells | a spread over the L, 1 to 2% | 790 cells (1.3%) in 79 clusters, inputs tied | `doc/floorplan.rst` |
 | hand-off views | GDS, LEF, late and early Liberty at SS, TT and FF, SPEF, netlist, SDC, chain order | built; earliest and latest output arrivals of the models within 3.1 ps of the block at every corner | `make check-views` |
-| sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS** | run `rel_1_2` |
-| release (`signoff run --release`) | nothing open | **SIGNOFF PASS** | run `rel_1_2` |
+| sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS** | runs `rel_1_2` and `rel_1_3` |
+| release (`signoff run --release`) | nothing open | **SIGNOFF PASS** | runs `rel_1_2` and `rel_1_3` |
 
 The macro timing rests on the kit's typical-only register-file model, derated
 10% at every corner, so macro paths and the macros' power are estimates.
@@ -139,6 +137,12 @@ SIGNOFF PASS counts as signed off.
 reruns when the content of its inputs changes. Stages run with `THREADS`
 threads (8 by default).
 
+`make signoff` of release 1.3 (run `rel_1_3`) took 111.7 min at 8 threads
+on this machine: 55 min to release 1.2's final database and views, 16 min
+for the ECO stage, and the two sign-off branches beside each other until
+the end (`runs/release_1_3.rst`). `signoff run --release` then took 19.5 min
+for `sched` and 25.8 min for `eco_1`, side by side.
+
 The closing run `rel_1_2` took 100 min at 8 threads on this 15-core, 47 GB
 machine: 8.5 min to placement, 5 min for the clock trees, 11 min for global
 routing with its repair rounds and the clock nets' own route, 25 min for
@@ -166,7 +170,7 @@ early in a session.
 
 ## Closed and open
 
-Done for ECO 1 (`runs/eco_1.rst`), on trial run `eco_1_trial`:
+Closed in release 1.3 (`runs/release_1_3.rst`, `runs/eco_1.rst`):
 
 - **The change.** `eco/eco_1.patch` with its bench run `saturation` (by
   traffic, about 1.4 s), the long form `make eco-saturation` (55 to 68 s, cut
@@ -182,16 +186,22 @@ Done for ECO 1 (`runs/eco_1.rst`), on trial run `eco_1_trial`:
 - **Its sign-off configuration** `signoff/eco_1.toml`, its rows in
   `runs/signoff.csv`, the own checks and the view check on the ECO
   (`scripts/eco_checks.mk`), and `ci-eco` in CI.
+- **Sign-off.** `rel_1_3` gave SIGNOFF PASS for both configurations, and
+  SIGNOFF PASS with `--release` for both. `signoff run --record` of each
+  on the closing build rewrote `runs/signoff.csv` without a change.
 
-Open for ECO 1:
+Open in release 1.3:
 
-- **The closing run `rel_1_3`** of the release commit and `signoff run
-  --release` on both configurations, then `--record` from the closing run.
-  Until its verdict is recorded, ECO 1 is not signed off.
 - The bench run list covers neither the `CUT_SLOTS` nor the `CUT_GRANTS`
   wrap (only `make eco-saturation` does, in 55 to 68 s, over the bench's 40 s),
   and the node field of `ID` only in the ring unit bench, since the system
   bench cannot set `RING_NODE`.
+- The ECO's database is read back from DEF, since its routing session
+  needs DEF, so its `.odb` is 156 MB against the release's 186 MB; sign-off
+  found nothing missing.
+- The router's own checker lists 31 to 32 violations with no ECO net in them
+  (end of line on M2 along one row edge near y = 24.18 um). Sign-off's
+  routing and DRC checks pass on both databases, and the ECO leaves them.
 
 Closed in release 1.2 (`runs/release_1_2.rst`):
 
