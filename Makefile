@@ -5,13 +5,23 @@ TIMEOUT   ?= 4h
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 
-BUILD  = build/sched
+# The 950 MHz grade (make GRADE=950 ...) sets its own build folder, design
+# description, period and flow settings first; the defaults are release 1.3's.
+ifeq ($(GRADE),950)
+  include grade/grade_950.mk
+else ifneq ($(GRADE),)
+  $(error no grade $(GRADE): only GRADE=950 is defined)
+endif
+
+BUILD  ?= build/sched
+DESIGN ?= design.json
+FLOW_WORK ?= build/flow
 STAMPS = $(BUILD)/stamps
 LOGS   = $(BUILD)/logs
 
-RTL      := $(shell jq -r '.files[]' design.json)
+RTL      := $(shell jq -r '.files[]' $(DESIGN))
 ifeq ($(RTL),)
-  $(error no RTL read from design.json)
+  $(error no RTL read from $(DESIGN))
 endif
 SDC      = flow/sdc/flow.sdc flow/sdc/func.sdc
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -21,15 +31,16 @@ OPENROAD = timeout $(TIMEOUT) openroad -no_init -no_splash -exit -threads $(THRE
 # The platform sets DONT_USE_CELLS itself, so only the command line overrides it
 ORFS = env TMPDIR=/tmp timeout $(TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/build/flow \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
 	RESULTS_DIR=$(CURDIR)/$(BUILD)/synth \
 	NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS='$(DONT_USE)'
+	DONT_USE_CELLS='$(DONT_USE)' $(SYNTH_VARS)
 
 # Touch a stage's stamp only when the content of its inputs changes
+# A grade's settings files count as inputs of every stage in its build folder.
 define hash
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@{ echo '$(2)'; sha256sum $(1) $(if $(filter $(STAMPS)/%,$@),$(GRADE_FILES)); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -39,9 +50,9 @@ endef
 
 all: finish views
 
-VIEWS  = build/views
+VIEWS  ?= build/views
 FINAL  = $(BUILD)/final
-STAGE  = env BUILD=$(BUILD) $(OPENROAD)
+STAGE  = env BUILD=$(BUILD) $(GRADE_ENV) $(OPENROAD)
 COMMON = flow/scripts/libraries.tcl flow/scripts/procedures.tcl
 ROUTING = $(COMMON) flow/scripts/routing.tcl
 
@@ -73,7 +84,7 @@ $(STAMPS)/floorplan.sha: $(BUILD)/synth/1_synth.v FORCE
 
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -log $(LOGS)/2_1_floorplan.log flow/scripts/floorplan.tcl
+	$(STAGE) -log $(LOGS)/2_1_floorplan.log flow/scripts/floorplan.tcl
 
 # Power grid
 $(STAMPS)/pdn.sha: $(BUILD)/2_1_floorplan.odb FORCE
@@ -81,7 +92,7 @@ $(STAMPS)/pdn.sha: $(BUILD)/2_1_floorplan.odb FORCE
 
 $(BUILD)/2_2_pdn.odb: $(STAMPS)/pdn.sha
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -log $(LOGS)/2_2_pdn.log flow/scripts/pdn.tcl
+	$(STAGE) -log $(LOGS)/2_2_pdn.log flow/scripts/pdn.tcl
 
 # Scan and global placement
 $(STAMPS)/global_place.sha: $(BUILD)/2_2_pdn.odb FORCE
@@ -89,7 +100,7 @@ $(STAMPS)/global_place.sha: $(BUILD)/2_2_pdn.odb FORCE
 
 $(BUILD)/3_1_place_gp.odb: $(STAMPS)/global_place.sha
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -log $(LOGS)/3_1_place_gp.log flow/scripts/place.tcl
+	$(STAGE) -log $(LOGS)/3_1_place_gp.log flow/scripts/place.tcl
 
 # Timing repair and legalization
 $(STAMPS)/place.sha: $(BUILD)/3_1_place_gp.odb FORCE
@@ -97,7 +108,7 @@ $(STAMPS)/place.sha: $(BUILD)/3_1_place_gp.odb FORCE
 
 $(BUILD)/3_place.odb: $(STAMPS)/place.sha
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -log $(LOGS)/3_place.log flow/scripts/place_repair.tcl
+	$(STAGE) -log $(LOGS)/3_place.log flow/scripts/place_repair.tcl
 
 # Legalized copy of the global placement for the checks of CI
 # Global placement leaves a few cells across the notch's edge and off the rows,
@@ -107,7 +118,7 @@ $(STAMPS)/place_legal.sha: $(BUILD)/3_1_place_gp.odb FORCE
 
 $(BUILD)/3_1_place_legal.odb: $(STAMPS)/place_legal.sha
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -log $(LOGS)/3_1_place_legal.log flow/scripts/place_legal.tcl
+	$(STAGE) -log $(LOGS)/3_1_place_legal.log flow/scripts/place_legal.tcl
 
 # Clock trees, then timing repair against them
 $(STAMPS)/cts.sha: $(BUILD)/3_place.odb FORCE
@@ -180,9 +191,9 @@ $(VIEWS)/sched.v: $(FINAL)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/sched_%.sdc: flow/sdc/%.sdc
+$(VIEWS)/sched_%.sdc: flow/sdc/%.sdc $(SDC_PRELUDE)
 	@mkdir -p $(@D)
-	cp $< $@
+	cat $(SDC_PRELUDE) $< > $@
 
 $(VIEWS)/sched.lef: $(FINAL)/6_final.odb flow/scripts/abstract.tcl
 	@mkdir -p $(@D) $(LOGS)
@@ -198,7 +209,7 @@ $(VIEWS)/sched_%.lib $(VIEWS)/sched_%_early.lib $(VIEWS)/sched_%.spef: $(FINAL)/
 	env CORNER=$* VIEWS=$(VIEWS) $(STAGE) -log $(LOGS)/7_model_$*.log flow/scripts/timing_model.tcl
 
 # Trace the scan chains of the final netlist
-VIEWS_WORK = build/checks/views
+VIEWS_WORK ?= build/checks/views
 
 $(VIEWS)/sched_scan_chains.txt: $(VIEWS)/sched.v scripts/scan_shift.py
 	scripts/scan_shift.py $< --work $(VIEWS_WORK)/scan_trace --order $@
@@ -223,12 +234,12 @@ $(BUILD)/reports/%.png: $(BUILD)/%.odb flow/scripts/picture.tcl
 
 picture: $(BUILD)/reports/5_route.png
 
-# The whole flow, then sign-off and the project's own checks, for the release and ECO 1
+# The whole flow, then sign-off and the project's own checks, for the release, ECO 1 and the 950 MHz grade
 # The own checks run whatever sign-off gives, and either failing fails the target.
 # The release's sign-off runs while the ECO is built.
 .PHONY: signoff-release signoff-eco
 signoff:
-	$(MAKE) -k -j 2 signoff-release signoff-eco
+	$(MAKE) -k -j 3 signoff-release signoff-eco signoff-grade
 
 signoff-release: finish views
 	status=0; \
@@ -258,7 +269,14 @@ include scripts/records.mk
 include scripts/clock_records.mk
 include scripts/eco_source.mk
 include scripts/eco_checks.mk
+include scripts/grade_checks.mk
 include eco/eco_1.mk
+include grade/grade.mk
+
+# The grade synthesizes the patched copy
+ifneq ($(GRADE),)
+$(STAMPS)/synth.sha: $(ECO_APPLIED)
+endif
 
 # Own checks that need no routed wires, and those that do
 own-checks: own-utilization own-latency
@@ -286,7 +304,7 @@ define ci_step
 endef
 
 ci:
-	$(call ci_step,landing checks,$(MAKE) -k -j 3 ci-rtl ci-eco ci-layout ci-own)
+	$(call ci_step,landing checks,$(MAKE) -k -j 4 ci-rtl ci-eco ci-grade ci-layout ci-own)
 
 ci-rtl:
 	$(call ci_step,RTL sign-off,signoff run signoff/sched.toml -j $(CI_THREADS) --out build/signoff/ci --only $(CI_CHECKS))

@@ -90,7 +90,18 @@ if {$side eq "model"} {
 # Time every port from its clock's edge, without margins
 # The model is written without derating, uncertainty, port delays, drivers or
 # loads, so these constraints are the same on both sides.
-create_clock -name clk -period 1176 [get_ports clk]
+
+# Take the core period of a grade from CORE_PERIOD_PS
+set core_period 1176
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+  fail "CORE_PERIOD_PS '$core_period' is not a positive number of ps"
+}
+set periods [list clk $core_period ring_clk 8000]
+
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 8000 [get_ports ring_clk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
@@ -114,8 +125,7 @@ foreach port [all_outputs] {
 # Setup is the period less the slack, hold the negated slack, and a clock to
 # output arc the latest arrival at the port, or the earliest for early.
 proc measure_arcs {arcs drive result} {
-  global corner side
-  set periods {clk 1176 ring_clk 8000}
+  global corner side periods
   foreach arc $arcs {
     lassign $arc name kind
     set port [get_ports -quiet $name]
@@ -168,7 +178,7 @@ measure_arcs $arcs ideal $result
 # Record the earliest and latest arrival at every output
 set outputs 0
 foreach port [all_outputs] {
-  set period [dict get {clk 1176 ring_clk 8000} [port_clock $port]]
+  set period [dict get $periods [port_clock $port]]
   foreach {kind delay} {early min late max} {
     set paths [find_timing_paths -to $port -path_delay $delay -group_path_count 1]
     if {[llength $paths] == 0} {

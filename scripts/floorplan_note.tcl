@@ -44,7 +44,7 @@ if {[file exists $output]} {
 
 # Name the commit of the scripts and constraints
 set commit [exec git rev-parse --short=12 HEAD]
-if {[catch {exec git diff --quiet HEAD -- rtl flow scripts design.json}]} {
+if {[catch {exec git diff --quiet HEAD -- rtl flow scripts design.json grade}]} {
   append commit " with local changes"
 }
 
@@ -121,8 +121,20 @@ foreach inst [$block getInsts] {
   }
 }
 set ::clock_tree_built [expr {$routed || $clock_tree}]
+# Take a grade's core period from the environment
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set ::core_period $::env(CORE_PERIOD_PS)
+}
 read_sdc flow/sdc/func.sdc
 source $platform/setRC.tcl
+
+# Name the core period when a grade sets it through CORE_PERIOD_PS
+set period_note ""
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period [format %.6g [expr {1e12 * [sta::time_ui_sta [get_property [get_clocks clk] period]]}]]
+  set period_note "The core clock period is $core_period ps, from ``CORE_PERIOD_PS``.\n"
+  puts "floorplan_note: core clock period $core_period ps"
+}
 
 # Load the parasitics at both corners
 if {$given_spef ne ""} {
@@ -394,6 +406,7 @@ append text "at commit ``$commit``.\n"
 append text "Setup slack is the worst at the slow corner (SS, 0.63 V, 100 C) and hold\n"
 append text "slack the worst at the fast corner (FF), both in the functional mode, timed\n"
 append text "after $stage with $clocks and $parasitics.\n"
+append text $period_note
 append text "Hold is timed to the registers' data pins, so scan paths between them are\n"
 append text "left out.\n"
 if {!$::clock_tree_built} {

@@ -6,6 +6,9 @@ OWN_WORK     ?= build/checks
 OWN_CASES     = $(OWN_WORK)/cases
 OWN_OPENROAD  = timeout 1h openroad -no_init -no_splash -exit -threads 4
 
+# Pass a grade's core period to the checks that read the constraints
+OWN_PERIOD = $(if $(CORE_PERIOD_PS),CORE_PERIOD_PS=$(CORE_PERIOD_PS))
+
 .PHONY: own-checks own-scan-shift own-four-state own-slvt-share own-floorplan-note
 .PHONY: own-checks-cases own-case-scan-shift own-case-four-state own-case-slvt-share own-case-floorplan-note
 
@@ -26,7 +29,7 @@ own-slvt-share:
 # Write the table beside the build, so that doc/floorplan.rst changes only on purpose
 own-floorplan-note:
 	@mkdir -p $(OWN_WORK)
-	env CHECK_DB=$(OWN_DB) NOTE_OUT=$(OWN_WORK)/floorplan.rst $(OWN_OPENROAD) scripts/floorplan_note.tcl
+	env $(OWN_PERIOD) CHECK_DB=$(OWN_DB) NOTE_OUT=$(OWN_WORK)/floorplan.rst $(OWN_OPENROAD) scripts/floorplan_note.tcl
 
 # Run a check that must fail on a bad input, and find the reason in its log
 # Each case is a target of its own, so that make -k shows all four.
@@ -58,4 +61,4 @@ own-case-slvt-share:
 own-case-floorplan-note:
 	@mkdir -p $(OWN_CASES)
 	env CHECK_DB=$(OWN_DB) $(OWN_OPENROAD) tests/cases/missing_macro.tcl
-	$(call own_expect_failure,floorplan_note,env CHECK_DB=$(OWN_CASES)/missing_macro.odb NOTE_OUT=$(OWN_CASES)/floorplan.rst $(OWN_OPENROAD) scripts/floorplan_note.tcl,no demand macro for bank 3)
+	$(call own_expect_failure,floorplan_note,env $(OWN_PERIOD) CHECK_DB=$(OWN_CASES)/missing_macro.odb NOTE_OUT=$(OWN_CASES)/floorplan.rst $(OWN_OPENROAD) scripts/floorplan_note.tcl,no demand macro for bank 3)

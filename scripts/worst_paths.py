@@ -50,6 +50,13 @@ def entry(text):
     match = STEP_LINE.match(text)
     if match:
         return {"delay": float(match[1]), "time": float(match[2]), "step": match[4], "text": text}
+    # An ideal clock's pin has a time alone, and its steps carry a slew
+    match = re.match(rf"^\s+{NUMBER}\s+([\^v])\s+(\S+)\s+\((\S+)\)$", text)
+    if match:
+        return {"delay": 0.0, "time": float(match[1]), "pin": match[3], "cell": match[4], "text": text}
+    match = STEP_LINE.match(re.sub(rf"^(\s+){NUMBER}\s+(?={NUMBER}\s+{NUMBER}\s+)", r"\1", text))
+    if match:
+        return {"delay": float(match[1]), "time": float(match[2]), "step": match[4], "text": text}
     return None
 
 
@@ -80,6 +87,8 @@ def parse(report):
                 path.group = text.split(": ", 1)[1]
             elif text.startswith("Path Type: "):
                 path.kind = text.split(": ", 1)[1]
+            elif text.startswith("Corner: "):
+                path.corner = text.split(": ", 1)[1]
             elif re.match(r"^\s+\(.*\)$", text) or not text:
                 pass
             elif HEADER_LINE.match(text):

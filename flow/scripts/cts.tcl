@@ -382,6 +382,91 @@ puts [format "Clock delay: %d gated trees delayed, core clock mean %.1f ps at SS
 detailed_placement
 check_placement
 estimate_parasitics -placement
+
+# Bring the engines' entry trees and the write-back station's tree near their launching registers
+# Only the 950 MHz grade sets GROUP_SKEW_PS. The entry registers of each engine
+# capture the pick path from its free-mask registers, and the station's output
+# registers the write-back path from engine 4's row registers. Both capture
+# trees hang from gates, which the tree builder balances on their own, so
+# each gate whose registers arrive more than GROUP_SKEW_PS (nominal, at SS)
+# before its launching registers' mean gets delay buffers at its output.
+if {[info exists ::env(GROUP_SKEW_PS)]} {
+  set group_skew $::env(GROUP_SKEW_PS)
+  set groups {}
+  foreach engine {0 1 2 3 4} {
+    lappend groups "engine $engine" "u_chain.g_engine\\\[$engine\\\].u_engine.free*" \
+      "u_chain.g_engine\\\[$engine\\\].u_engine.g_entry*"
+  }
+  lappend groups "write-back station" "u_chain.g_engine\\\[4\\\].u_engine.row_*" "u_wb_station.out_data*"
+  set arrivals [dict get [::clock_arrival::latencies {}] clk]
+  set register_times {}
+  dict for {pin corners} $arrivals {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[$inst isBlock]} continue
+    dict set register_times [string map {\\ {}} [$inst getName]] [list $inst [expr {1e12 * [dict get $corners slow]}]]
+  }
+  set balanced 0
+  foreach {group launch capture} $groups {
+    set launch_times {}
+    dict for {name entry} $register_times {
+      if {[string match $launch $name]} {
+        lappend launch_times [lindex $entry 1]
+      }
+    }
+    set gates {}
+    dict for {name entry} $register_times {
+      if {![string match $capture $name]} continue
+      lassign $entry inst time
+      set iterm [$inst findITerm CLK]
+      while {1} {
+        set driver NULL
+        foreach candidate [[$iterm getNet] getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+          }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set iterm [$driver findITerm A]
+      }
+      if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+        dict lappend gates [$driver getName] $time
+      }
+    }
+    if {[llength $launch_times] == 0 || [dict size $gates] == 0} {
+      error "clock group $group: [llength $launch_times] launching registers, [dict size $gates] capture gates"
+    }
+    set launch_mean [expr {[tcl::mathop::+ {*}$launch_times] / [llength $launch_times]}]
+    dict for {gate_name times} $gates {
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set early [expr {$launch_mean - $mean}]
+      set count [expr {$early <= $group_skew ? 0 : min(2, int(ceil(($early - $group_skew) / 25.0)))}]
+      puts [format "Clock group %s: %s, registers %.1f ps before the launch mean %.1f ps, %d buffers" \
+        $group $gate_name $early $launch_mean $count]
+      if {$count == 0} continue
+      set gate [$block findInst $gate_name]
+      set output [$gate findITerm GCLK]
+      lassign [$gate getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set name clkgroup_${balanced}_$index
+        set buffer [odb::dbInst_create $block $delay_buffer $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        set tree [$output getNet]
+        $output disconnect
+        $output connect $net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $tree
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+      }
+      incr balanced
+    }
+  }
+  puts "Clock groups: $balanced gated trees delayed toward their launching registers"
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+}
 report_clock_tree $build/reports/4_clock_tree_balanced.rpt
 
 # Fix the clock tree in place

@@ -1,7 +1,11 @@
 # Floorplan of sched
 
 source flow/scripts/libraries.tcl
-read_verilog build/sched/synth/1_synth.v
+set build build/sched
+if {[info exists ::env(BUILD)]} {
+  set build $::env(BUILD)
+}
+read_verilog $build/synth/1_synth.v
 link_design sched
 
 set block [ord::get_db_block]
@@ -221,4 +225,4 @@ set_io_pin_constraint -region "top:[expr {$die_width / 2 - 30}]-[expr {$die_widt
 }
 place_pins -hor_layers M4 -ver_layers M5
 
-write_db build/sched/2_1_floorplan.odb
+write_db $build/2_1_floorplan.odb

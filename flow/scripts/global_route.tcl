@@ -87,6 +87,14 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 check_placement
 
+# Size the hold buffers down to what hold needs
+# Only the 950 MHz grade sets HOLD_SIZING_MARGIN_PS.
+if {[info exists ::env(HOLD_SIZING_MARGIN_PS)]} {
+  size_hold_cells $::env(HOLD_SIZING_MARGIN_PS)
+  estimate_with_clock_routes $build
+  report_stage_timing global_route_hold_sized
+}
+
 # Protect gates from long wires
 # The kit has no antenna rules today, so this is expected to find nothing.
 repair_antennas

@@ -273,3 +273,35 @@ proc move_hold_off_critical {setup_limit hold_margin} {
   return [list moved $moved split $split undone $undone kept $kept removed $removed \
     setup_before $setup_before setup_after $setup_after]
 }
+
+# Give each hold buffer the smallest delay cell that keeps its hold margin
+# Hold repair takes HB4xp67 for nearly every buffer. Each step down gives the
+# setup paths through the buffer its delay back, so a buffer steps down while
+# the worst hold slack through it, over both corners, stays above the margin.
+proc size_hold_cells {hold_margin} {
+  set db [ord::get_db]
+  set checked 0
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![hold_buffer $inst]} continue
+    if {![regexp {^HB([2-4])xp67_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> size vt]} continue
+    incr checked
+    set slack [get_property [hold_sta_pin [$inst getFirstOutput]] slack_min]
+    if {$slack eq "" || $slack < $hold_margin + 5.0} continue
+    set start $size
+    while {$size > 1} {
+      set previous [$inst getMaster]
+      $inst swapMaster [$db findMaster HB[expr {$size - 1}]xp67_ASAP7_75t_$vt]
+      set slack [get_property [hold_sta_pin [$inst getFirstOutput]] slack_min]
+      if {$slack eq "" || $slack < $hold_margin} {
+        $inst swapMaster $previous
+        break
+      }
+      incr size -1
+    }
+    if {$size < $start} {
+      incr resized
+    }
+  }
+  puts "Hold cells: $resized of $checked sized down to keep $hold_margin ps of hold"
+}

@@ -1,7 +1,11 @@
 # Power grid of sched
 
 source flow/scripts/libraries.tcl
-read_db build/sched/2_1_floorplan.odb
+set build build/sched
+if {[info exists ::env(BUILD)]} {
+  set build $::env(BUILD)
+}
+read_db $build/2_1_floorplan.odb
 
 # Connect the supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -41,4 +45,4 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-write_db build/sched/2_2_pdn.odb
+write_db $build/2_2_pdn.odb

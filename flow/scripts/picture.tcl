@@ -12,6 +12,13 @@ read_db $database
 set block [ord::get_db_block]
 file mkdir [file dirname $picture]
 set listing [file rootname $picture].boxes
+set mark ""
+if {[info exists ::env(PICTURE_MARK)]} {
+  set mark $::env(PICTURE_MARK)
+  if {$mark ne "SLVT"} {
+    error "PICTURE_MARK '$mark': only SLVT can be marked"
+  }
+}
 
 # List the outline, cells, macros, notch and pins as boxes in nanometres
 set boxes [open $listing w]
@@ -21,6 +28,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set kind [expr {[$inst isBlock] ? "macro" : "cell"}]
   if {$kind eq "cell" && [[$inst getMaster] getType] ne "CORE"} continue
+  if {$mark eq "SLVT" && [string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    set kind slvt
+  }
   puts $boxes "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 foreach blockage [$block getBlockages] {
@@ -36,9 +46,9 @@ foreach bterm [$block getBTerms] {
 }
 close $boxes
 
-# Write the routing too, once there is any
+# Write the routing too, once there is any, unless cells are marked
 set routing ""
-foreach net [$block getNets] {
+foreach net [expr {$mark eq "" ? [$block getNets] : {}}] {
   if {[$net getWire] ne "NULL"} {
     set routing [file rootname $picture].def
     write_def $routing
@@ -100,6 +110,7 @@ view.clear_layers()
 styles = [
     ("die", 0x000000, 0xffffff, 1, 2),
     ("cell", 0xa0a0a0, 0xc8c8c8, 0, 0),
+    ("slvt", 0xc01010, 0xe03030, 0, 0),
     ("notch", 0xc02020, 0xe08080, 5, 1),
     ("macro", 0x1040a0, 0x4a7fd0, 0, 1),
 ]

@@ -1,12 +1,16 @@
 # Placement of sched
 
 source flow/scripts/libraries.tcl
-read_db build/sched/2_2_pdn.odb
+set build build/sched
+if {[info exists ::env(BUILD)]} {
+  set build $::env(BUILD)
+}
+read_db $build/2_2_pdn.odb
 source $platform/setRC.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-file mkdir build/sched/reports
+file mkdir $build/reports
 
 # Bar the platform's cells
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -257,4 +261,4 @@ if {[string match "*unconstrained endpoints*" $messages]} {
   error "flow.sdc leaves endpoints unconstrained"
 }
 
-write_db build/sched/3_1_place_gp.odb
+write_db $build/3_1_place_gp.odb

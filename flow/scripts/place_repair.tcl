@@ -35,6 +35,67 @@ repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement
 
+# Assign cell flavours by slack
+# Only the 950 MHz grade sets FLAVOUR_WINDOW_PS. A cell in the cone of an
+# engine's free-mask or entry registers whose slack at SS is under the window
+# goes to SLVT, any other cell under the window to LVT, and an SLVT cell with
+# more slack to LVT, so that SLVT stays on the pick and free-mask logic. All
+# slacks are taken before the first swap.
+if {[info exists ::env(FLAVOUR_WINDOW_PS)]} {
+  set window $::env(FLAVOUR_WINDOW_PS)
+  set cone {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_chain\.g_engine\\?\[\d\\?\]\.u_engine\.(free|g_entry)} [$inst getName]]} continue
+    set data [$inst findITerm D]
+    if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+      lappend nets [$data getNet]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[dict exists $cone [$driver getName]] || [$driver isBlock]} continue
+      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$driver getMaster] getName]]} continue
+      dict set cone [$driver getName] 1
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  estimate_parasitics -placement
+  set swaps {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [[$inst getMaster] getName] -> stem flavour]} continue
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TAPCELL|FILLER|DECAP)} $stem]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL"} continue
+    set slack [get_property [[sta::find_instance [$inst getName]] find_pin [[$output getMTerm] getName]] slack_max]
+    if {$slack eq ""} continue
+    if {$slack < $window} {
+      set target [expr {[dict exists $cone [$inst getName]] ? "SL" : "L"}]
+    } elseif {$flavour eq "SL"} {
+      set target L
+    } else {
+      continue
+    }
+    if {$target ne $flavour} {
+      lappend swaps $inst [[ord::get_db] findMaster $stem$target]
+    }
+  }
+  set counts {}
+  foreach {inst master} $swaps {
+    if {$master eq "NULL"} continue
+    $inst swapMaster $master
+    dict incr counts [regsub {^.*_} [$master getName] {}]
+  }
+  puts "Flavours: [dict size $cone] cells in the engines' pick and free-mask cones, swaps to each flavour $counts"
+}
+
 # Repair setup, then hold with room for the clock tree and the block's edges
 # The delay cells, barred by the platform, serve hold repair with fewer cells.
 estimate_parasitics -placement

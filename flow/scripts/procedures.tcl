@@ -9,7 +9,7 @@ proc sequential {inst} {
 # and how far the port registers stand from their clock's mean arrival
 proc report_clock_tree {file} {
   set report [open $file w]
-  set periods {clk 1176 ring_clk 8000}
+  set periods [list clk $::core_period ring_clk 8000]
   set latencies [::clock_arrival::latencies {}]
 
   # Collect the registers on port paths, through combinational cells

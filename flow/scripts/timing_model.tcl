@@ -65,6 +65,10 @@ set ::clock_tree_built 1
 set ::timing_model 1
 proc ::set_load {args} {}
 proc ::set_driving_cell {args} {}
+# Take a grade's core period from the environment
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set ::core_period $::env(CORE_PERIOD_PS)
+}
 read_sdc flow/sdc/$mode.sdc
 write_timing_model -library_name $name -cell_name sched $views/$name.lib
 puts "Model: $views/$name.lib ($mode mode, $process)"

@@ -1,5 +1,9 @@
 # Implementation constraints of sched (ps, fF)
 
+# Take a grade's core period from the flow's environment
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set ::core_period $::env(CORE_PERIOD_PS)
+}
 source flow/sdc/func.sdc
 
 # Free the test pins so that the shift paths get hold repair
