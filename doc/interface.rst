@@ -41,7 +41,7 @@ Ports
      - 1
      -
      - left
-     - core clock, 850 MHz
+     - core clock, 850 MHz, or 950 MHz in the faster grade
    * - ``rst_n``
      - in
      - 1
@@ -457,6 +457,16 @@ read ``ID`` to find out which database you have.
 
 In both revisions a core reset clears the two counts. Every other register
 behaves the same in both.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block comes in two speed grades, with a core clock of 850 MHz (release
+1.3) or 950 MHz. Both have revision 1's function, ports and pin positions,
+and the same outline, so this page holds for both, and ``ID`` reads
+``0x5C4E0100 + RING_NODE`` in either. The port budgets are the same absolute
+delays in both grades. Only the core clock's period differs, and with it the
+timing views that come with each grade's database.
 
 Where requests meet
 -------------------

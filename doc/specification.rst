@@ -741,3 +741,116 @@ each rail at a 50 um flip-chip bump pitch, each bump as its 16 um pad
 footprint on the M9 straps, and adds 1.5 mW for each demand macro and 2.5 mW
 for each store macro on top of the macros' Liberty power at the workload's
 activity. The figure is therefore conservative.
+
+Speed grade at 950 MHz
+----------------------
+
+The block is also built for a core clock of 1.052 ns (950.6 MHz), as the
+configuration ``sched_950`` in ``build/sched_950`` (``make GRADE=950``). The
+grade has revision 1's function (the frozen RTL with ECO 1's patch, so ``ID``
+reads revision 1), and release 1.3's ports, pin positions, outline and macro
+positions, so the chip can take either grade in the same place. Everything
+else in this specification holds for both grades. The ring clock, scan shift,
+uncertainties, on-chip variation, corners, absolute port budgets, cell count,
+layers, drop limit and schedule time are the same. The macro powers added for
+the drop analysis scale with the clock, to 1.68 mW for each demand macro and
+2.80 mW for each store macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - 850 MHz
+     - 950 MHz grade
+   * - core clock ``clk``
+     - 1.176 ns
+     - 1.052 ns
+   * - input time inside the block, ``dem_*`` (period less 640 ps and 35 ps)
+     - 501 ps
+     - 377 ps
+   * - output time inside the block, ``sch_*`` (period less 470 ps and 35 ps)
+     - 671 ps
+     - 547 ps
+   * - port registers from the mean clock arrival (5% of the period)
+     - 58.8 ps
+     - 52.6 ps
+   * - core clock skew at SS, from the hold margin
+     - 80 ps
+     - 80 ps
+   * - macro power added for the drop analysis
+     - 44 mW
+     - 49.3 mW
+
+The skew budget is the same in both grades, because it comes from the hold
+margin, which a faster clock does not widen. The scan ports keep their 470 ps
+budget in function mode, 40% of the 850 MHz period.
+
+Budgets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The budgets are derived from the grade's first placement (run ``place_950``,
+ideal clocks, placement wires, SS) and its first clock tree and global route
+(run ``grt_950_1``), both with release 1.3's flow settings at 1.052 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - worst path at first placement
+     - clock on the first tree (launch, capture, reconvergence)
+     - budget
+   * - each engine's free-mask to entry registers
+     - +167.2 ps, engine 0, 802 ps of data path in 12 stages
+     - 492, 399 and 11 ps, so -82 ps
+     - 80 ps for the clock, 20 ps for routing, at least +60 ps left
+   * - free-mask loop (free back to free)
+     - +260.8 ps, engine 0, 732 ps
+     - 492, 422 and 39 ps, so -31 ps
+     - cell flavours and sizing alone, since the loop starts and ends on the
+       same registers
+   * - write-back (engine 4's row registers to the station's output registers)
+     - +159.7 ps, 834 ps
+     - 490, 397 and 11 ps, so -82 ps
+     - as the engines
+   * - lane inputs to their first registers
+     - +70.4 ps, 270 ps
+     - from the mean arrival
+     - 377 ps less setup, hold buffers and the capture register's place
+       in the tree
+   * - schedule outputs from the output registers
+     - +338.8 ps, 208 ps
+     - from the mean arrival
+     - 547 ps
+   * - row read (demand macro to capture)
+     - +745.3 ps, 244 ps
+     -
+     - one cycle, with the macro's 10% derate
+
+The engines' groups and the write-back group keep at least 60 ps at SS after
+the tree, so neither sets the period. The lane inputs do, because the input
+budget is absolute and the hold buffers that the lane registers need at FF
+lie on the same paths. The flow therefore sizes each hold buffer down to what
+hold needs, with 15 ps of margin over both corners, after the global-route
+repair.
+
+The tree targets are a skew of 20 ps (nominal, at SS) between the mean arrival
+of each engine's free-mask registers and that of each of its entry gates'
+registers, and between engine 4's row registers and the write-back station's
+output registers. A gate whose registers arrive earlier than that gets delay
+buffers at its output. The shared branch of a free-mask register and an entry
+register ends at about 110 ps (11 ps of reconvergence on 10% of derate), at
+the root of the tree, because the registers of a gate are balanced under that
+gate. Every tree pin keeps its slew within 60 ps at SS.
+
+Cell flavours follow the slack. After the first repair of placement, a cell in
+the cone of an engine's free-mask or entry registers with under 250 ps of
+slack at SS goes to SLVT, any other cell under 250 ps goes to LVT, and an SLVT
+cell with more slack goes to LVT. The window is 150 ps near the period plus
+the 100 ps that the tree and routing take from the engines' paths. Setup repair
+may then swap further cells. The block stays under 35% SLVT. Hold is repaired
+at every stage with 15 ps of margin at SS and FF, and measured again on the
+extracted wires at FF.
+
+Power rises with the clock and the SLVT leakage. The drop was 1.90% on VDD at
+850 MHz, about 2.13% scaled with the clock, so the estimate for the grade is
+2.1 to 2.3%, inside 3%.

@@ -1,6 +1,7 @@
 # Build and sign-off of the 950 MHz grade
 
-GRADE_THREADS ?= $(THREADS)
+# The grade's stages repeat exactly only at the same thread count
+GRADE_THREADS ?= 6
 GRADE_MAKE     = $(MAKE) --no-print-directory GRADE=950 THREADS=$(GRADE_THREADS)
 GRADE_BUILD    = build/sched_950
 GRADE_SIGNOFF ?= build/signoff/sched_950

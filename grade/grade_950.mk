@@ -11,7 +11,13 @@ FLOW_WORK = build/sched_950/flow
 # Core clock period (ps), for synthesis and for every stage's constraints
 CORE_PERIOD_PS = 1052
 SYNTH_VARS = ABC_CLOCK_PERIOD_IN_PS=$(CORE_PERIOD_PS) VERILOG_FILES='$(addprefix $(CURDIR)/,$(shell jq -r '.files[]' grade/design.json))'
-GRADE_ENV  = CORE_PERIOD_PS=$(CORE_PERIOD_PS)
+GRADE_ENV  = CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(GRADE_STEPS)
+
+# Flow steps of the grade, each derived in the specification's section on it
+# Cell flavours by slack after the first placement repair, the engines' entry
+# trees and the write-back station's tree within 20 ps of their launching
+# registers, and hold buffers sized down to keep 15 ps of hold.
+GRADE_STEPS = FLAVOUR_WINDOW_PS=250 GROUP_SKEW_PS=20 HOLD_SIZING_MARGIN_PS=15
 
 # This file and the grade's constraints prelude count as inputs of every stage
 GRADE_FILES = grade/grade_950.mk flow/sdc/grade_950.sdc

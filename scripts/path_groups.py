@@ -46,7 +46,7 @@ def row(name, path):
     # The early and late derates differ by 10%, which reconvergence takes back on the shared branch
     crpr = step(path, "clock reconvergence pessimism")
     return (f"| {name} | {1000 * path.slack:+.1f} | {figures['data']:.1f} | {figures['stages']} {clocks}| "
-            f"{crpr:.1f} | {crpr / 0.10:.0f} | "
+            f"{abs(crpr):.1f} | {abs(crpr) / 0.10:.0f} | "
             f"{-step(path, 'library setup time') if path.kind == 'max' else step(path, 'library hold time'):.1f} | "
             f"{hold} | {path.start} | {path.end} |")
 
