@@ -303,7 +303,9 @@ define ci_step
 	exit $$status
 endef
 
+# The ECO's checks and the grade both read the patched copy, so it is made first.
 ci:
+	$(call ci_step,patched copy,$(MAKE) eco-source)
 	$(call ci_step,landing checks,$(MAKE) -k -j 4 ci-rtl ci-eco ci-grade ci-layout ci-own)
 
 ci-rtl:
