@@ -109,7 +109,12 @@ foreach net_name [dict keys $clock_nets] {
 }
 puts "ECO: [dict size $slow_clocks] clock nets over 55 ps at SS with a driver to upsize"
 
-if {$setup < 0 || $hold < 5e-12 || $electrical > 0 || [dict size $slow_clocks] > 0} {
+# Repair only a miss
+# Hold is timed with the specification's 8 ps of hold uncertainty, so any
+# positive slack keeps that margin. A repair round reroutes every signal net,
+# and in run route_950_2 the 15 ps hold margin of the repair below took setup
+# from +54.1 to -1.3 ps, so a round no longer starts under 5 ps of hold.
+if {$setup < 0 || $hold < 0 || $electrical > 0 || [dict size $slow_clocks] > 0} {
   # Note each cell's master and place, to find the nets that the repair touches
   set before {}
   foreach inst [$block getInsts] {
