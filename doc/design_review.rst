@@ -291,3 +291,54 @@ make targets build from the patched copy that ``make eco-source`` makes.
      - None needed. The RTL of both revisions starts the next schedule at
        that boundary, and the specification's new sentences describe it.
      - ``saturation`` (every storm boundary after the first)
+
+Speed grade at 950 MHz
+----------------------
+
+The grade's plan was reviewed against its budgets, from the requirements and
+the plan, by reading only. Both rows are about the clock tree and the path
+groups at 1.052 ns, and are covered by the path-group tables of the grade's
+runs (``scripts/path_groups.tcl``, recorded in *950 MHz grade*, the grade's
+run record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan booked 65 ps from balancing the engine cluster's tree,
+       counting the whole 85.4 ps of reported skew on the worst engine path
+       as tree skew. Without the 5% derate the launch is 454.1 ps and the
+       capture 412.0 ps, so 42.1 ps is skew and 43.3 ps is derate, which
+       balancing does not remove.
+     - medium
+     - The tree target is a skew of 20 ps between the mean arrivals of each
+       engine's free-mask registers and of each entry gate's registers, with
+       the shared branch reported from the reconvergence figure. The clock
+       is booked at about 80 ps of derated skew on these paths, and the
+       free-mask loop, which starts and ends on the same registers, has a
+       budget line of its own (the specification's section on the grade).
+     - Placed and routed timing of the grade at SS, each engine's free-mask
+       group and free-to-free loop with launch, capture and reconvergence:
+       runs ``place_950``, ``grt_950_1`` to ``grt_950_3``, ``route_950_1``
+       and ``grade_950``.
+   * - G2
+     - The write-back group (engine 4's ``row_ge[10]`` to
+       ``u_wb_station.out_data[319]``) kept +15.6 ps at 850 MHz, so -108.4 ps
+       at 1.052 ns, with a 117 ps ``HB4xp67`` hold buffer and 64.9 ps of
+       derated skew outside the engine cluster.
+     - low
+     - The group has its own budget line and its own tree target (the
+       station's output registers within 20 ps of engine 4's row
+       registers). The hold buffers are sized down to what hold needs after
+       the global-route repair, so no ``HB4xp67`` is kept where a smaller
+       cell holds 15 ps, and hold at FF is measured again after the flavour
+       assignment.
+     - Routed timing of the grade: the write-back group's worst setup path
+       at SS and hold at FF, with the hold cells on them: runs
+       ``route_950_1`` and ``grade_950``.

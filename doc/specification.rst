@@ -849,7 +849,9 @@ cell with more slack goes to LVT. The window is 150 ps near the period plus
 the 100 ps that the tree and routing take from the engines' paths. Setup repair
 may then swap further cells. The block stays under 35% SLVT. Hold is repaired
 at every stage with 15 ps of margin at SS and FF, and measured again on the
-extracted wires at FF.
+extracted wires at FF. In both grades an ECO round after detailed routing
+starts only on a miss. Its repair reroutes every signal net, and hold is
+already timed with 8 ps of uncertainty.
 
 Power rises with the clock and the SLVT leakage. The drop was 1.90% on VDD at
 850 MHz, about 2.13% scaled with the clock, so the estimate for the grade is

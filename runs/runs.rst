@@ -352,6 +352,86 @@ and clock-tree figures use estimated wires, the routed figures extracted ones.
      - 0
      - 9,540.6 of cells, 47 spares used
      - ``release_1_3.rst``
+   * - ``place_950``
+     - ``f643a03``'s scripts before the grade's steps, ``make GRADE=950
+       place``, 8 threads
+     - placement of the 950 MHz grade with release 1.3's settings, ideal
+       clocks
+     - +70.4
+     - 0
+     - +9.4
+     -
+     -
+     - 8,492
+     - ``grade_950.rst``
+   * - ``grt_950_1``
+     - as ``place_950``
+     - clock tree and global route with release 1.3's settings
+     - +25.1
+     - 0
+     - +7.7
+     - 0
+     -
+     - 9,789
+     - ``grade_950.rst``
+   * - ``route_950_1``
+     - as ``place_950``, stage scripts run by hand on ``grt_950_1``'s
+       database, 8 threads
+     - detailed route, both ECO rounds (nothing to repair) and the routed
+       timing check (pass)
+     - +24.0
+     - 0
+     - +5.2
+     - 0
+     - 0
+     -
+     - ``grade_950.rst``
+   * - ``grt_950_2``
+     - ``f643a03``'s scripts with ``GROUP_SKEW_PS=20`` and
+       ``HOLD_SIZING_MARGIN_PS=15``, 4 threads from the clock tree
+     - global route with the tree targets and the hold buffers sized down
+     - +45.1
+     - 0
+     - -2.5
+     - 0
+     -
+     - 9,561
+     - ``grade_950.rst``
+   * - ``route_950_2``
+     - as ``grt_950_2``, 6 threads
+     - detailed route (figures here); the first ECO round's hold repair and
+       reroute left -1.3 and +11.8, and the second stopped on RSZ-0074
+     - +54.1
+     - 0
+     - -12.7
+     - 0
+     -
+     -
+     - ``grade_950.rst``
+   * - ``grt_950_3``
+     - ``f643a03`` with the grade's three steps on the command line, 4
+       threads
+     - flavours by slack after placement, then as ``grt_950_2``
+     - +29.8
+     - 0
+     - +13.4
+     - 0
+     -
+     - 9,552
+     - ``grade_950.rst``
+   * - ``grade_950``
+     - ``a1d0178`` to detailed routing, ``1e5c942`` from the ECO stage on,
+       clean clone, empty grade folder, ``make grade GRADE_THREADS=6``
+     - the 950 MHz grade to GDS and views; both ECO rounds copied, routed
+       timing check passed; ``signoff run --record`` SIGNOFF PASS (28
+       passed); own checks, view check and abstract comparison passed
+     - +34.4
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 9,364.1 of cells
+     - ``grade_950.rst``
 
 The ``route_e5`` run's RTL predates commit ``9658544``, which moved the pass
 threshold select out of the first engine's cycle. Runs ``route_check``,

@@ -27,3 +27,17 @@ sched,setup_slack_ns,0.005593
 sched,synth_cells,50505
 sched,timed_endpoints,55984
 sched,wire_length_um,486595
+sched_950,bench_schedule_cycles,848
+sched_950,cell_area_um2,9364.09
+sched_950,core_area_um2,35179.6
+sched_950,die_area_um2,35594.1
+sched_950,excepted_endpoints,980
+sched_950,exceptions,36
+sched_950,hold_slack_ns,0.004265
+sched_950,max_delays_ns,19.052
+sched_950,period_ns,1.052
+sched_950,power_mw,107.909
+sched_950,setup_slack_ns,0.03444
+sched_950,synth_cells,51065
+sched_950,timed_endpoints,55984
+sched_950,wire_length_um,480181

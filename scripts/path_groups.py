@@ -36,19 +36,22 @@ def step(path, name):
 
 def row(name, path):
     figures, _ = describe(path)
-    clocks = "| - | - | - "
+    clocks = ["", "", ""]
     if any(item.get("step") == "clock network delay (ideal)" for item in path.launch):
-        clocks = "| ideal | ideal | - "
+        clocks = ["ideal", "ideal", ""]
     elif figures["skew"] is not None:
         launch, capture, skew, _ = figures["skew"]
-        clocks = f"| {launch:.1f} | {capture:.1f} | {skew:+.1f} "
-    hold = len(figures["hold"])
+        clocks = [f"{launch:.1f}", f"{capture:.1f}", f"{skew:+.1f}"]
     # The early and late derates differ by 10%, which reconvergence takes back on the shared branch
-    crpr = step(path, "clock reconvergence pessimism")
-    return (f"| {name} | {1000 * path.slack:+.1f} | {figures['data']:.1f} | {figures['stages']} {clocks}| "
-            f"{abs(crpr):.1f} | {abs(crpr) / 0.10:.0f} | "
-            f"{-step(path, 'library setup time') if path.kind == 'max' else step(path, 'library hold time'):.1f} | "
-            f"{hold} | {path.start} | {path.end} |")
+    crpr = abs(step(path, "clock reconvergence pessimism"))
+    check = -step(path, "library setup time") if path.kind == "max" else step(path, "library hold time")
+    return [name, f"{1000 * path.slack:+.1f}", f"{figures['data']:.1f}", str(figures["stages"]), *clocks,
+            f"{crpr:.1f}", f"{crpr / 0.10:.0f}", f"{check:.1f}", str(len(figures["hold"])),
+            f"``{path.start}``", f"``{path.end}``"]
+
+
+HEADER = ["group", "slack", "data path", "stages", "launch", "capture", "skew", "reconvergence", "shared branch",
+          "setup or hold", "hold cells", "start", "end"]
 
 
 def main():
@@ -58,19 +61,20 @@ def main():
     parser.add_argument("--run", default="")
     arguments = parser.parse_args()
 
-    lines = []
-    if arguments.run:
-        lines += [f"Run {arguments.run}, from {arguments.report.name}.", ""]
-    lines += ["| group | slack | data path | stages | launch | capture | skew | CRPR | shared branch | setup or hold | hold cells | start | end |",
-              "| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |"]
+    rows = []
     with tempfile.TemporaryDirectory() as work:
         for index, (name, text) in enumerate(sections(arguments.report).items()):
             part = Path(work) / f"{index}.rpt"
             part.write_text("\n".join(text) + "\n")
             paths = parse(part)
             clocked = [path for path in paths if path.group == "clk"] or paths
-            path = min(clocked, key=lambda item: item.slack)
-            lines.append(row(name, path))
+            rows.append(row(name, min(clocked, key=lambda item: item.slack)))
+    lines = []
+    if arguments.run:
+        lines += [f"Run ``{arguments.run}``, written by ``scripts/path_groups.py`` from {arguments.report.name}.", ""]
+    lines += [".. list-table::", "   :header-rows: 1", ""]
+    for cells in [HEADER] + rows:
+        lines += [f"   * - {cells[0]}"] + [f"     - {cell}".rstrip() for cell in cells[1:]]
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
     arguments.out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

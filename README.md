@@ -18,6 +18,11 @@ nets that the design rules needed, are routed again. The ECO's database is
 the one to hand off as release 1.3. The interface description and the
 specification give each revision's behaviour.
 
+A third database is the 950 MHz grade (`make GRADE=950`, configuration
+`signoff/sched_950.toml`, build folder `build/sched_950`): revision 1's
+function, pins, outline and macro places, built anew from the patched RTL
+and closed at a core clock of 1.052 ns. Its section below gives its status.
+
 ![ECO 1](runs/eco_1.png)
 
 ECO 1 on release 1.2's layout: the used spare gates in red, the touched nets
@@ -64,6 +69,56 @@ both modes). Release 1.2's figures equal those of its own closing run
 | power at TT, workload run | 96.87 mW | 96.87 mW |
 | wire length | 486,595 um | 487,995 um |
 | `signoff run` and `signoff run --release` | SIGNOFF PASS, both (`rel_1_3`, as in `rel_1_2`) | SIGNOFF PASS, both (`rel_1_3`) |
+
+## The 950 MHz grade
+
+The grade has the same function, pins, outline and macro places as release
+1.3, and closes at 1.052 ns (950.6 MHz). Its flow is release 1.3's at the
+shorter period, with three steps that only the grade runs
+(`grade/grade_950.mk`, derived in the specification's section on the grade):
+cell flavours by slack after placement, which puts SLVT on the engines' pick
+and free-mask logic, the engines' entry trees and the write-back station's
+tree held within 20 ps of their launching registers, and hold buffers sized
+down to what hold needs. `runs/grade_950.rst` gives the closure by path group
+and the three attempts, with the layout and SLVT pictures.
+
+![950 MHz grade, SLVT cells in red](runs/grade_950_slvt.png)
+
+**Status.** Run `grade_950` built the grade from an empty grade folder
+(commit `a1d0178` to detailed routing, the ECO stage onwards at commit
+`1e5c942`, 6 threads) and gave SIGNOFF PASS from `signoff run signoff/sched_950.toml --record` (28
+passed, 6 not applicable, its 14 figures written to `runs/signoff.csv`). Every own check, the view check and
+the abstract comparison passed on it, and each check's bad case failed.
+Release 1.4's closing run, one `make signoff` of the release commit that
+builds release 1.2, ECO 1 and the grade, is still to come, so the grade is
+not released yet.
+
+Figures from run `grade_950` beside release 1.3's (run `rel_1_3`), in ps,
+with the specification's 5% OCV and uncertainties:
+
+| figure | release 1.3 (850 MHz) | 950 MHz grade |
+| --- | --- | --- |
+| core clock | 1.176 ns | 1.052 ns |
+| setup, `clk`, SS | +5.6 | +34.4 (+134.6 at TT) |
+| hold, `clk`, FF | +5.6 | +4.3 (+7.7 at TT, +11.0 at SS) |
+| worst path | engine 0's free mask to an entry register | a lane input to its first register (`dem_valid[3]` to `g_lane[3].u_lane.spill[14]`) |
+| engines' free mask to entry registers, SS | +5.6 at worst | +126.2 to +163.7 |
+| write-back group, setup at SS and hold at FF | | +99.1 and +11.6, no hold cell on either path |
+| core clock skew at SS and FF | 68.9 and 40.6 | 61.8 and 41.9 |
+| slowest clock tree pin at SS | 52.0 | 53.8 |
+| port registers from the mean clock arrival | 28.4 (window 58.8) | 33.7 (window 52.6) |
+| SLVT share | 4.7% | 2.8% |
+| hold buffers | 4,482, all `HB4xp67` | 5,424 (4,773 `HB1xp67`, 307 `HB2xp67`, 271 `HB3xp67`, 73 `HB4xp67`) |
+| utilization of the L after routing | 53.8% | 53.2% |
+| power at TT, workload run | 96.87 mW | 107.91 mW, 88.20 mW of it in the macros, 11.03 mW in the clock network |
+| static IR drop on VDD | 1.90% | 2.13% (1.50% on VSS) |
+| view check, models against the block | within 3.1 | within 2.2 |
+| abstract and macro places against release 1.3 | | 636 pins and 24 macros the same |
+
+The path-group figures come from `scripts/path_groups.tcl` on the ECO stage's
+own extracted wires, the skew, tree slew, SLVT and utilization from the own
+checks, the view check and abstract figures from `make grade-check-views` and
+`make check-abstract`, and the rest from `signoff run`.
 
 ## Targets and results
 
@@ -112,14 +167,15 @@ The macro timing rests on the kit's typical-only register-file model, derated
 The flow runs on the installed OpenROAD, OpenROAD-flow-scripts (for
 synthesis), Yosys, Verilator, Icarus Verilog and KLayout, with the ASAP7 kit
 in `$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command,
-which the project needs and configures in `signoff/sched.toml`. Only its
+which the project needs and configures in `signoff/sched.toml`, `signoff/eco_1.toml`
+and `signoff/sched_950.toml`. Only its
 SIGNOFF PASS counts as signed off.
 
 ## Commands
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants` with both configurations (the ECO's on the patched copy) beside the flow through global placement, then `signoff run --early` and the floorplan check on a legalized copy of that placement, and the own checks that need no routing on the placement itself, each with its bad case. Every step prints its time. `.ci/run` calls it. |
+| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants` with both configurations (the ECO's on the patched copy) beside the flow through global placement, then `signoff run --early` and the floorplan check on a legalized copy of that placement, and the own checks that need no routing on the placement itself, each with its bad case. For the 950 MHz grade, its synthesis and `signoff run --early` (with the lock) on the synthesized netlist. Every step prints its time. `.ci/run` calls it. |
 | `make place` | synthesis, floorplan, power grid, scan and global placement (`make global-place`), then spare cells and timing repair into `build/sched` |
 | `make cts`, `make route`, `make eco` | clock trees; global routing, repaired against the clock nets' own routes, decaps and detailed routing; the two ECO rounds on the extracted wires and the routed timing check, which stops make on a setup, hold, slew or capacitance miss |
 | `make finish` | fill, final database and netlist, GDS |
@@ -130,7 +186,9 @@ SIGNOFF PASS counts as signed off.
 | `make eco-1` | ECO 1 on release 1.2's final database: spare gates placed by query, the touched nets routed with every other net's wires held, the ECO's database, netlist, GDS and SPEF in `build/eco_1/final`, and its timing check in both modes at SS, TT and FF, which stops make on any miss |
 | `make eco-synth`, `make eco-views` | the resynthesized patched RTL for equivalence; the ECO's hand-off views in `build/eco_1/views` |
 | `make eco-saturation`, `make eco-saturation-release`, `make eco-ring-unit` | the long saturation test on the patched RTL, the same test failing on release 1.2's RTL, and the ring unit bench at node 37 |
-| `make signoff` | rebuilds release 1.2 to GDS and its views, applies ECO 1 and builds its views, runs `signoff run` with `signoff/sched.toml` and `signoff/eco_1.toml`, every own check with its bad case and the view check on both, and the records |
+| `make signoff` | rebuilds release 1.2 to GDS and its views, applies ECO 1 and builds its views, builds the 950 MHz grade and its views, runs `signoff run` with `signoff/sched.toml`, `signoff/eco_1.toml` and `signoff/sched_950.toml`, every own check with its bad case and the view check on all three, the grade's abstract comparison, and the records |
+| `make grade`, `make grade-signoff` | the 950 MHz grade to GDS and its views in `build/sched_950` on `GRADE_THREADS` (6 by default, the count that the grade's runs used); `make GRADE=950 TARGET THREADS=6` builds one stage of it; `signoff run` with `signoff/sched_950.toml` |
+| `make grade-own-checks`, `make grade-check-views`, `make check-abstract`, `make grade-records` | the own checks and the view check on the grade, with their bad cases as `-cases` targets; the grade's LEF pins and macro places against release 1.3's; the path-group tables and the layout and SLVT pictures in `build/records_950` |
 | `make own-checks`, `make own-routed-checks` | scan shift, four-state simulation, SLVT share, utilization of the L, latency bounds and floorplan note; clock tree on extracted wires |
 
 `build/` is meant to be a link to a folder under `/var/cache`. Every stage
@@ -165,10 +223,49 @@ early in a session.
 | `flow/` | synthesis settings, constraints by mode and the OpenROAD stages |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configuration, locked limits and open items |
+| `grade/` | the 950 MHz grade's design description, flow settings and make targets |
 | `doc/` | specification, interface, design review, integration notes, floorplan note |
 | `runs/` | run table, records and layout pictures |
 
 ## Closed and open
+
+In progress for release 1.4, the 950 MHz grade (`runs/grade_950.rst`):
+
+- **Its frame.** `signoff/sched_950.toml` with the locked limits, the
+  grade's design description `grade/design.json` on the patched copy, the
+  period and the grade's flow steps as variables whose defaults are release
+  1.3's (`grade/grade_950.mk`), the specification's section on the grade
+  with its budgets from the first placement, and the interface description's
+  note on speed grades. `make check-abstract` compares the grade's LEF pins
+  and macro places with release 1.3's and fails on a pin moved by one track.
+  CI runs the grade's synthesis and `signoff run --early` with the lock.
+- **Closure at 1.052 ns.** Three attempts, each judged at global route
+  (`grt_950_1` to `grt_950_3`). Release 1.3's flow alone closed with +24.0 ps
+  (`route_950_1`). The grade's flow adds the flavour step, the clock group
+  targets and hold-buffer sizing, and run `grade_950` closed with +34.4 ps of
+  setup and +4.3 ps of hold at FF, 2.8% SLVT concentrated in the engine
+  cluster, and no hold cell in front of the write-back station's output
+  registers. Design review rows G1 and G2 name the runs that cover them.
+- **Sign-off of the grade's database.** See the status above.
+
+Open for release 1.4:
+
+- **The closing run.** Run `grade_950` built the grade from two commits:
+  `a1d0178` to detailed routing and `1e5c942`, which starts an ECO round only
+  on a miss, from the ECO stage on, since `1e5c942` changes nothing before
+  it. Release 1.4 needs one `make signoff` of its release commit from an
+  empty build, with release 1.2's and ECO 1's final DEFs byte-identical to
+  `rel_1_3`'s, then `signoff run --release` on all three configurations and
+  `runs/release_1_4.rst`. That run takes about two hours, and was not started
+  in this session.
+- **Hold at FF.** The grade's hold is +4.3 ps at FF after routing. It passes
+  with the 8 ps of hold uncertainty inside it. The ECO round no longer starts
+  under 5 ps of hold, because on `route_950_2` its 15 ps margin cost 55 ps of
+  setup.
+- **The shared branch.** The engines' free-mask and entry registers share
+  the tree only to its root (about 110 ps, from 11 ps of reconvergence). A
+  deeper branch needs an engine root built before the tree, which was not
+  tried.
 
 Closed in release 1.3 (`runs/release_1_3.rst`, `runs/eco_1.rst`):
 
