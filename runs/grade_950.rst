@@ -235,8 +235,11 @@ commit ``a1d0178`` from synthesis to detailed routing (78 min), then commit
 rounds' trigger and nothing before them. Detailed routing left +35.0 ps of
 setup at SS and +4.3 ps of hold at FF with no slew or capacitance violation,
 so both ECO rounds copied their input, and the routed timing check passed.
-Sign-off (``signoff run --record``) gave setup +34.4 ps at SS (+134.6 ps at
-TT) and hold +4.3 ps at FF, +7.7 ps at TT and +11.0 ps at SS.
+Sign-off (``signoff run --record``) gave SIGNOFF PASS with setup +34.4 ps
+at SS (+134.6 ps at TT) and hold +4.3 ps at FF, +7.7 ps at TT and +11.0 ps at
+SS, power 107.91 mW at TT and a static drop of 2.13% on VDD. A plain
+``signoff run`` against the recorded figures then gave SIGNOFF PASS too
+(29 passed, record 16 of 16).
 
 The engines' free-mask registers launch at 475.5 to 478.5 ps and their entry
 registers capture at 392.7 to 402.5 ps (derated, at SS), and reconvergence

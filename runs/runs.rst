@@ -424,7 +424,8 @@ and clock-tree figures use estimated wires, the routed figures extracted ones.
        clean clone, empty grade folder, ``make grade GRADE_THREADS=6``
      - the 950 MHz grade to GDS and views; both ECO rounds copied, routed
        timing check passed; ``signoff run --record`` SIGNOFF PASS (28
-       passed); own checks, view check and abstract comparison passed
+       passed), then ``signoff run`` SIGNOFF PASS (29 passed, record 16 of
+       16); own checks, view check and abstract comparison passed
      - +34.4
      - 0
      - +4.3
