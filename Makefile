@@ -238,7 +238,9 @@ picture: $(BUILD)/reports/5_route.png
 # The own checks run whatever sign-off gives, and either failing fails the target.
 # The release's sign-off runs while the ECO is built.
 .PHONY: signoff-release signoff-eco
+# The ECO and the grade both read the patched copy, so it is made first.
 signoff:
+	$(MAKE) eco-source
 	$(MAKE) -k -j 3 signoff-release signoff-eco signoff-grade
 
 signoff-release: finish views
