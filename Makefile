@@ -38,10 +38,12 @@ ORFS = env TMPDIR=/tmp timeout $(TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW
 
 # Touch a stage's stamp only when the content of its inputs changes
 # A grade's settings files count as inputs of every stage in its build folder.
+# Each make writes its own scratch file, since the release, ECO and grade
+# branches of make signoff can stamp the patched copy at the same moment.
 define hash
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1) $(if $(filter $(STAMPS)/%,$@),$(GRADE_FILES)); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.$$$$.new; { echo '$(2)'; sha256sum $(1) $(if $(filter $(STAMPS)/%,$@),$(GRADE_FILES)); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 .PHONY: all synth floorplan place cts route eco finish views signoff own-checks picture
