@@ -239,7 +239,7 @@ Sign-off (``signoff run --record``) gave SIGNOFF PASS with setup +34.4 ps
 at SS (+134.6 ps at TT) and hold +4.3 ps at FF, +7.7 ps at TT and +11.0 ps at
 SS, power 107.91 mW at TT and a static drop of 2.13% on VDD. A plain
 ``signoff run`` against the recorded figures then gave SIGNOFF PASS too
-(29 passed, record 16 of 16).
+(29 passed, record 16 of 16), and so did ``signoff run --release``.
 
 The engines' free-mask registers launch at 475.5 to 478.5 ps and their entry
 registers capture at 392.7 to 402.5 ps (derated, at SS), and reconvergence

@@ -425,7 +425,8 @@ and clock-tree figures use estimated wires, the routed figures extracted ones.
      - the 950 MHz grade to GDS and views; both ECO rounds copied, routed
        timing check passed; ``signoff run --record`` SIGNOFF PASS (28
        passed), then ``signoff run`` SIGNOFF PASS (29 passed, record 16 of
-       16); own checks, view check and abstract comparison passed
+       16) and ``signoff run --release`` SIGNOFF PASS; own checks, view
+       check and abstract comparison passed
      - +34.4
      - 0
      - +4.3

@@ -89,7 +89,8 @@ and the three attempts, with the layout and SLVT pictures.
 `1e5c942`, 6 threads) and gave SIGNOFF PASS from `signoff run signoff/sched_950.toml --record` (28
 passed, 6 not applicable, its 14 figures written to `runs/signoff.csv`), and
 SIGNOFF PASS again from a plain `signoff run` against that record (29
-passed, 5 not applicable: frozen, antenna, rebuilt, levels, faults). Every own check, the view check and
+passed, 5 not applicable: frozen, antenna, rebuilt, levels, faults), and from
+`signoff run --release` on the same build. Every own check, the view check and
 the abstract comparison passed on it, and each check's bad case failed.
 Release 1.4's closing run, one `make signoff` of the release commit that
 builds release 1.2, ECO 1 and the grade, is still to come, so the grade is
