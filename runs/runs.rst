@@ -434,6 +434,19 @@ and clock-tree figures use estimated wires, the routed figures extracted ones.
      - 0
      - 9,364.1 of cells
      - ``grade_950.rst``
+   * - ``rebuild_1_4``
+     - ``d94580a``, clean clone, empty build, ``make finish`` then ``make
+       eco-1``, 8 threads
+     - release 1.2 to its final database (59 min) and ECO 1 on it; both final
+       DEFs byte-identical to ``rel_1_3``'s; stopped in the ECO's timing
+       check, after the comparison
+     - +5.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     -
+     - this table
 
 The ``route_e5`` run's RTL predates commit ``9658544``, which moved the pass
 threshold select out of the first engine's cycle. Runs ``route_check``,

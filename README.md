@@ -260,7 +260,11 @@ Open for release 1.4:
   empty build, with release 1.2's and ECO 1's final DEFs byte-identical to
   `rel_1_3`'s, then `signoff run --release` on all three configurations and
   `runs/release_1_4.rst`. That run takes about two hours, and was not started
-  in this session.
+  in this session. A check run `rebuild_1_4` (commit `d94580a`, clean clone,
+  `make finish` then `make eco-1`, 8 threads) already rebuilt release 1.2's
+  final DEF (59 min) and ECO 1's final DEF byte-identical to `rel_1_3`'s
+  after this session's flow changes; it was stopped in the ECO's timing
+  check, after the DEF comparison.
 - **Hold at FF.** The grade's hold is +4.3 ps at FF after routing. It passes
   with the 8 ps of hold uncertainty inside it. The ECO round no longer starts
   under 5 ps of hold, because on `route_950_2` its 15 ps margin cost 55 ps of
