@@ -268,8 +268,8 @@ Epoch pulse
 ``epoch_pulse`` is a level sampled at every edge of ``clk``. A pulse is a 0 to
 1 change between two samples. Its length does not matter. The rules for
 boundaries, holding, free-running, realignment, overruns and short epochs are
-in the specification, *Epoch sequencer*. Pulses are ignored until the core is
-ready.
+in the specification, *Epoch sequencer*. A pulse counts if its boundary edge
+is at or after the edge at which ``dem_ready`` rises after the clear sweep.
 
 Register ring
 -------------
@@ -312,6 +312,7 @@ For a frame addressed to this node:
   replaces them with zeros.
 * A write takes effect at the edge after the idle that ends the frame, and
   only then. The data bytes pass unchanged.
+* The data bytes of a frame with ``op`` 2 or 3 pass unchanged.
 * Status bit 0 (taken) and bit 1 (error) are replaced. Bits 7 to 2 pass
   unchanged.
 
@@ -415,14 +416,17 @@ Registers
      - ``SCHEDULE_CYCLES``
      - read, needs core
      - 0
-     - length of the last completed or cut schedule in ``clk`` cycles
+     - length of the last schedule in ``clk`` cycles, from its start to its
+       last write, or to the overrun boundary if it was cut before any row
+       loaded
 
 ``EPOCHS`` and ``COMMIT`` are 32 bits wide, and the other counts 16 bits.
 ``CUT_SLOTS``, ``CUT_GRANTS``, ``EPOCHS`` and ``COMMIT`` wrap. Whether
 ``OVERRUNS`` and ``SHORT_EPOCHS`` wrap or saturate depends on the revision (see
 `Revisions`_). Unused high bits read as 0. Status registers read the ring
 domain's copy, which a handshake round refreshes about every 100 ns, so a
-value can be up to two rounds old. The core's reset clears that copy within
+value can be up to two rounds old. The first value after a ring reset was
+sampled before the reset. The core's reset clears that copy within
 four ring cycles of the synchronized core reset asserting, that is within
 40 ns of ``rst_n`` falling. Until the core is ready
 again, reads of the status registers are not taken.

@@ -127,9 +127,11 @@ the first pulse arrives. That pulse starts epoch 0. From then on:
   whose boundary edge comes less than 2,048 cycles after the previous boundary
   edge ends a short epoch.
 * If the counter has held for 16 cycles with no pulse, the sequencer takes a
-  free-running boundary (2,064 cycles after the previous one) and enters
-  free-running mode. In free-running mode the counter wraps from 2,047 to 0,
-  and each wrap is a boundary.
+  free-running boundary (2,064 cycles after the previous boundary or
+  realignment) and enters free-running mode. In free-running mode the counter
+  wraps from 2,047 to 0, and each wrap is a boundary. A pulse sampled at the
+  edge before the free-running boundary is an ordinary boundary, and the
+  sequencer stays in pulse mode.
 * In free-running mode, a pulse sampled in the 16 cycles that start with a
   free-running boundary edge (``B_f <= P <= B_f + 15``) realigns the counter:
   it becomes 0 at ``P + 1``, no epoch boundary is taken and slot 0 is not
@@ -225,7 +227,9 @@ Overruns and short epochs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A boundary that comes before the running schedule is complete is an overrun.
-The overrun count is incremented, and the running schedule is cut:
+A schedule, cut or not, is complete at its last write, so a boundary at that
+edge is no overrun and starts the next schedule at once. At an overrun the
+overrun count is incremented, and the running schedule is cut:
 
 * The pass in progress, which is the last pass whose row 0 was loaded into the
   row address register at or before the boundary edge, runs to its end, and
@@ -234,7 +238,8 @@ The overrun count is incremented, and the running schedule is cut:
 * No later pass starts. If the cut pass is not the last pass, no fold takes
   place, and the unserved demand stays in the scheduled set.
 * The next schedule starts at the edge after the last write of the cut
-  schedule, with the configuration sampled at the overrun boundary. If no row
+  schedule, with the configuration sampled at the last boundary before that
+  start. If no row
   had been loaded, it starts at the overrun boundary itself. At that
   start the accumulating set toggles as usual, so the set that still holds the
   unserved demand becomes the accumulating set, and no demand is lost.
@@ -243,9 +248,11 @@ The overrun count is incremented, and the running schedule is cut:
 A short epoch is counted at every boundary that comes less than 2,048 cycles
 after the previous one.
 
-Pulses can come as often as every second edge. In a run of such pulses every
-boundary after the first comes before row 0 of the running schedule has loaded,
-so it is an overrun and a short epoch, and it starts the next schedule at once.
+Pulses can come as often as every second edge. In a run of such pulses, once
+a boundary has started a schedule, every later boundary comes before row 0 of
+it has loaded, so it is an overrun and a short epoch, and it starts the next
+schedule at once. Boundaries that fall in an earlier drain only request the
+next start.
 
 The store delivers each written slot at most once, at the boundary of that slot
 in the epoch that reads its half (see `Schedule store`_). A slot whose last
@@ -288,8 +295,9 @@ Each engine collects the grants of eight consecutive rows (a group) and writes
 them to macro ``g`` when the group is complete. Engine ``k`` completes group
 ``g`` in pass-relative cycle ``8 g + 7 + k``, so with at most six engines no
 two writes fall in the same cycle, and one shared write bus serves all engines.
-The slot and half are captured with the group. Group 7 sets the slot's written
-bit.
+The slot and half are captured with the group. Group 7 of slot ``t = p E + k``
+is written, and the slot's written bit set, at edge ``S + 74 + 64 p + k``, and
+the slot is delivered when that edge is at or before its boundary edge.
 
 The reader uses the half that the sequencer selects. At the boundary of slot
 ``k``, the read address ``{half, k}`` is loaded into the read address register
