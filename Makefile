@@ -240,10 +240,11 @@ picture: $(BUILD)/reports/5_route.png
 # The own checks run whatever sign-off gives, and either failing fails the target.
 # The release's sign-off runs while the ECO is built.
 .PHONY: signoff-release signoff-eco
-# The ECO and the grade both read the patched copy, so it is made first.
+# Both ECOs read ECO 1's patched copy, so it is made first. The grade's
+# database predates ECO 2 and is built only by make signoff-grade.
 signoff:
 	$(MAKE) eco-source
-	$(MAKE) -k -j 3 signoff-release signoff-eco signoff-grade
+	$(MAKE) -k -j 3 signoff-release signoff-eco signoff-eco-2
 
 signoff-release: finish views
 	status=0; \
@@ -275,6 +276,8 @@ include scripts/eco_source.mk
 include scripts/eco_checks.mk
 include scripts/grade_checks.mk
 include eco/eco_1.mk
+include eco/eco_2.mk
+include scripts/eco_2_checks.mk
 include grade/grade.mk
 
 # The grade synthesizes the patched copy
@@ -307,10 +310,10 @@ define ci_step
 	exit $$status
 endef
 
-# The ECO's checks and the grade both read the patched copy, so it is made first.
+# The ECOs' checks and the grade all read ECO 1's patched copy, so it is made first.
 ci:
 	$(call ci_step,patched copy,$(MAKE) eco-source)
-	$(call ci_step,landing checks,$(MAKE) -k -j 4 ci-rtl ci-eco ci-grade ci-layout ci-own)
+	$(call ci_step,landing checks,$(MAKE) -k -j 5 ci-rtl ci-eco ci-eco-2 ci-grade ci-layout ci-own)
 
 ci-rtl:
 	$(call ci_step,RTL sign-off,signoff run signoff/sched.toml -j $(CI_THREADS) --out build/signoff/ci --only $(CI_CHECKS))

@@ -292,6 +292,70 @@ make targets build from the patched copy that ``make eco-source`` makes.
        that boundary, and the specification's new sentences describe it.
      - ``saturation`` (every storm boundary after the first)
 
+ECO 2
+-----
+
+Two faults of release 1.3's RTL were found after its release. The rows below
+give each one, what ECO 2 does about it, and the weaknesses found while its
+tests were written. ``drain`` and ``ready_reset`` are runs of the ECO 2 bench,
+and its make targets build from the copy that ``make eco-2-source`` makes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Two or more boundaries in one overrun drain take the reader back to a
+       half that no schedule has taken since the reader left it. A slot still
+       written there (a late group of the cut schedule, or an undelivered slot
+       of the schedule before it) is output with its grants, in an epoch in
+       which no schedule was built, and is not counted as cut.
+     - high
+     - The sequencer loads a stale flag with ``cut`` at every boundary, and
+       the store delivers nothing while the flag is set. The model keeps a
+       flag for each half, set when the half is handed to a writer and
+       cleared when the reader leaves it.
+     - ``drain``, ``make eco-2-tests``, ``make eco-2-tests-before``
+   * - F2
+     - ``dem_ready`` is still 1 in the cycle that ends at the edge at which
+       the synchronized core reset clears the lanes, so the reports that
+       transfer at that edge are lost.
+     - high
+     - ``dem_ready`` is gated by the synchronized reset. The lanes take it
+       from the synchronizer's last stage through a chain of spare inverters
+       of their own, since the reset tree reaches them too late for the
+       640 ps output budget.
+     - ``ready_reset``, ``make eco-2-tests``, ``make eco-2-tests-before``
+   * - F3
+     - A boundary on the last edge of a drain, or on the edge after it, stopped
+       the model, or counted one overrun too many and handed over the wrong
+       half.
+     - bench
+     - The model takes both as a boundary with no schedule running, as the
+       RTL does.
+     - ``drain`` (third part)
+   * - F4
+     - The first part of ``drain`` sees the fault only while slot 0 of the cut
+       schedule is written between the second and third boundaries. A change
+       of the engines' latency would leave it passing on either RTL.
+     - bench
+     - Not changed. The second part does not depend on that edge.
+     - ``drain`` (second part)
+   * - F5
+     - ``ready_reset`` covers resets of a running core only, not one during
+       the clear sweep, the fold hold-off or with full lane buffers.
+     - bench
+     - Not changed. The model holds ``dem_ready`` to 0 from that edge in
+       every run, so every core reset of ``resets``, ``ring``, ``crossing``
+       and ``saturation`` checks it too, and each of them fails on ECO 1's
+       RTL.
+     - ``resets``, ``crossing``
+
 Speed grade at 950 MHz
 ----------------------
 

@@ -205,8 +205,9 @@ A report transfers on lane ``i`` at an edge where ``dem_valid[i]`` and
 ``dem_ready[i]`` are both 1. ``dem_valid`` may rise and fall freely, and
 ``dem_data`` is sampled only with a transfer.
 
-Each lane has a two-entry buffer. ``dem_ready[i]`` comes from a flop and is 1
-in a cycle exactly when all of these hold at the start of the cycle:
+Each lane has a two-entry buffer. ``dem_ready[i]`` comes from a flop, gated by
+the synchronized core reset, and is 1 in a cycle exactly when all of these
+hold at the start of the cycle:
 
 * lane ``i``'s buffer holds fewer than two reports,
 * the core is ready, that is, out of reset with the clear sweep done,
@@ -215,6 +216,11 @@ in a cycle exactly when all of these hold at the start of the cycle:
 Occupancy counts reports after the edge's transfer and grant, so a lane whose
 buffer holds one report and that both receives and loses one at an edge stays
 ready.
+
+After ``rst_n`` falls, ``dem_ready`` is 0 from the second edge of ``clk``, at
+which the synchronized reset asserts, so no report transfers at an edge that
+resets the lanes. If ``rst_n`` falls within the setup and hold window of the
+first edge, the synchronizer can take one edge more.
 
 Crossbar grants
 ~~~~~~~~~~~~~~~
@@ -441,10 +447,14 @@ only when a round starts and the request passes a two-stage synchronizer.
 Revisions
 ~~~~~~~~~
 
-Two revisions of the block exist, each with its own database. Revision 1
-(ECO 1) changes release 1.2 (revision 0) in metal only, and differs from it in
-the rows below alone. Bits 15:8 of ``ID`` hold the revision number, so you can
-read ``ID`` to find out which database you have.
+Two revisions of the block exist. Revision 1 (ECO 1) changes release 1.2
+(revision 0) in metal only, and differs from it in the rows below alone. ECO 2
+is a further metal-only change of revision 1's database, and reads the same
+``ID``. In two cases only ECO 2's database behaves as this page describes: the
+strobes of the epoch after a boundary that falls while a cut schedule drains
+(all-invalid), and ``dem_ready`` at the edge at which the synchronized core
+reset asserts (0). Bits 15:8 of ``ID`` hold the revision number, so ``ID``
+tells revision 0 from revision 1, but not ECO 1's database from ECO 2's.
 
 .. list-table::
    :header-rows: 1
@@ -465,10 +475,11 @@ behaves the same in both.
 Speed grades
 ~~~~~~~~~~~~
 
-The block comes in two speed grades, with a core clock of 850 MHz (release
-1.3) or 950 MHz. Both have revision 1's function, ports and pin positions,
-and the same outline, so this page holds for both, and ``ID`` reads
-``0x5C4E0100 + RING_NODE`` in either. The port budgets are the same absolute
+The block comes in two speed grades, with a core clock of 850 MHz or 950 MHz.
+Both have revision 1's ports and pin positions and the same outline, and
+``ID`` reads ``0x5C4E0100 + RING_NODE`` in either. The 950 MHz grade's
+database predates ECO 2, so it behaves as ECO 1's database in the two cases
+that ECO 2 mends. The port budgets are the same absolute
 delays in both grades. Only the core clock's period differs, and with it the
 timing views that come with each grade's database.
 

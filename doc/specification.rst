@@ -255,15 +255,20 @@ schedule at once. Boundaries that fall in an earlier drain only request the
 next start.
 
 The store delivers each written slot at most once, at the boundary of that slot
-in the epoch that reads its half (see `Schedule store`_). A slot whose last
-group is written after its boundary has passed, or whose boundary is never
-reached because the epoch was short, is cut off. Its grants were taken from
+in the first epoch that reads its half after its schedule started (see
+`Schedule store`_). A slot whose last group is written after its boundary has
+passed, or whose boundary is never reached because the epoch was short, is cut
+off. Its grants were taken from
 demand and are never delivered. The number of such slots and of their grants
 is added to the cut-off counts when the half is next handed to a writer. This
 is the only demand that the block loses, apart from saturation at 255.
 
 Written bits are cleared when a slot is delivered and when the half is handed to
-a writer, so no permutation is ever output twice or from an older schedule.
+a writer. A boundary that falls while a cut schedule drains, up to and
+including its last write, moves the reader to a half that no schedule has
+taken since the reader left it, so nothing in that half is delivered in the
+epoch that follows. No permutation is therefore ever output twice or from an
+older schedule.
 
 The overrun and short-epoch counts are 16 bits wide, and what they do at
 0xFFFF depends on the revision of the block, which bits 15:8 of the ``ID``
@@ -308,9 +313,10 @@ from the edge ``P + 32 k`` (the epoch pulse's sampling edge and each 32 cycles
 after it), the permutation reaches the pins 4 cycles later. The limit is 5.
 
 At every slot boundary the output registers load ``sch_slot = k`` and
-``sch_valid`` = 1 for one cycle. If the slot's written bit is set,
-``sch_perm`` carries the stored permutation and the bit is cleared. If not,
-``sch_perm`` is all zeros (every entry invalid). Unwritten slots and reserved
+``sch_valid`` = 1 for one cycle. If the slot's written bit is set and a
+schedule has taken the half since the reader last left it, ``sch_perm``
+carries the stored permutation and the bit is cleared. If not, ``sch_perm`` is
+all zeros (every entry invalid). Unwritten slots and reserved
 slots therefore look the same at the pins, and the crossbar never holds an
 older permutation through them.
 
@@ -320,7 +326,7 @@ Ingest and demand banks
 Lanes and crossbar
 ~~~~~~~~~~~~~~~~~~
 
-Each lane has a two-entry buffer with a registered ready. The destination
+Each lane has a two-entry buffer with a registered ready, gated by the synchronized core reset. The destination
 selects bank pair ``d[5:3]`` and byte ``d[2:0]`` of the word at address ``s``.
 The 4 x 8 crossbar grants each bank pair at most one lane per cycle, with a
 rotating priority for each bank pair. The exact rules are in the interface
@@ -757,8 +763,10 @@ The block is also built for a core clock of 1.052 ns (950.6 MHz), as the
 configuration ``sched_950`` in ``build/sched_950`` (``make GRADE=950``). The
 grade has revision 1's function (the frozen RTL with ECO 1's patch, so ``ID``
 reads revision 1), and release 1.3's ports, pin positions, outline and macro
-positions, so the chip can take either grade in the same place. Everything
-else in this specification holds for both grades. The ring clock, scan shift,
+positions, so the chip can take either grade in the same place. Its database
+predates ECO 2, so its store and lanes behave as ECO 1's in the two cases that
+ECO 2 mends (see `Overruns and short epochs`_ and the interface description,
+*Handshake*). Everything else in this specification holds for both grades. The ring clock, scan shift,
 uncertainties, on-chip variation, corners, absolute port budgets, cell count,
 layers, drop limit and schedule time are the same. The macro powers added for
 the drop analysis scale with the clock, to 1.68 mW for each demand macro and

@@ -85,6 +85,20 @@ Runs
        be 0, and the first taken read must come within two handshake rounds.
        A 500-pulse storm then counts
        from 0 again. ``ID`` is read at the start and the end.
+   * - ``drain`` (ECO 2 bench only)
+     - Boundaries inside one overrun drain. In the first part a schedule is
+       cut at the start of pass 1, two more boundaries follow in its drain,
+       and the last comes after its slot 0 is written. In the second part a
+       schedule is cut late in a pass, so that its predecessor's last slots
+       are never reached, and one more boundary falls in the drain. Every
+       strobe of the epochs that follow must be all-invalid, and
+       ``CUT_SLOTS`` and ``CUT_GRANTS`` must take in the undelivered slots
+       when their half is next handed to a writer. The third part puts
+       boundaries on the last edge of a drain and on the edge after it.
+   * - ``ready_reset`` (ECO 2 bench only)
+     - Core resets while all four lanes offer a report in every cycle, with
+       ``rst_n`` falling at four phases of a cycle. ``dem_ready`` must be 0 in
+       the cycle that ends at the second edge after the fall.
 
 The revision 1 bench has ``RING_NODE`` = 0 and runs only the short form of
 ``saturation``. The table below lists the targets that cover the rest of
@@ -109,6 +123,25 @@ ECO 1. Each one builds from the patched copy that ``make eco-source`` makes.
      - The ring unit bench ``ring_tb`` on the patched RTL, with node 37, so
        that ``ID`` is checked with a nonzero node field. It passes when the
        last line is ``RING TB PASS``.
+
+The ECO 2 bench, from the copy that ``make eco-2-source`` makes, takes
+``ENGINES`` as a parameter (5 by default) and adds ``drain`` and
+``ready_reset``. With its model, ECO 1's RTL also fails ``resets``, ``ring``,
+``crossing`` and ``saturation``, on ``dem_ready`` at reset entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - target
+     - what it checks
+   * - ``make eco-2-tests``
+     - ``drain`` and ``ready_reset`` on the ECO 2 RTL, with ``ENGINES`` = 5
+       and 4. Each must pass.
+   * - ``make eco-2-tests-before``
+     - The same bench and tests on ECO 1's RTL. Each must fail, on the
+       permutation of a strobe or the cut-off counts (``drain``) or on
+       ``dem_ready`` (``ready_reset``).
 
 Mutants
 -------
