@@ -13,6 +13,20 @@ eco_1,setup_slack_ns,0.005593
 eco_1,synth_cells,51065
 eco_1,timed_endpoints,55984
 eco_1,wire_length_um,487995
+eco_2,bench_schedule_cycles,848
+eco_2,cell_area_um2,9540.6
+eco_2,core_area_um2,35179.6
+eco_2,die_area_um2,35594.1
+eco_2,excepted_endpoints,980
+eco_2,exceptions,36
+eco_2,hold_slack_ns,0.005581
+eco_2,max_delays_ns,19.176
+eco_2,period_ns,1.176
+eco_2,power_mw,96.876
+eco_2,setup_slack_ns,0.005564
+eco_2,synth_cells,51231
+eco_2,timed_endpoints,55988
+eco_2,wire_length_um,488410
 sched,bench_schedule_cycles,848
 sched,cell_area_um2,9540.6
 sched,core_area_um2,35179.6
