@@ -447,6 +447,82 @@ and clock-tree figures use estimated wires, the routed figures extracted ones.
      - 0
      -
      - this table
+   * - ``rebuild_eco_2``
+     - ``af51013``, clean clone, empty build, ``make eco-1 THREADS=8``
+     - release 1.2 and ECO 1 to their final databases on a new machine; ECO
+       1's timing check gave ``rel_1_3``'s figures (setup +5.6, hold +5.6 at
+       FF, +16.9 at TT, +29.0 at SS); no earlier DEF was left to compare with
+     - +5.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 9,540.6 of cells, 47 spares used
+     - this table
+   * - ``eco_2_tree``
+     - working tree before ``c4798ce``, ``eco/eco_2.sh`` on
+       ``rebuild_eco_2``'s ECO 1 database, 8 threads
+     - ECO 2 with the lanes' reset from the reset tree's nearest net; 2
+       routes, 32 nets touched; WNS from the stage's report on the flow's
+       constraints, -228.5 at ``dem_ready[3]`` on the sign-off constraints
+     - -301.6
+     - -993.4
+     - +5.6
+     - 0
+     - 0
+     - 14 spares used
+     - ``eco_2.rst``
+   * - ``eco_2_buffers``
+     - as ``eco_2_tree``, the reset on five spare buffers from the
+       synchronizer
+     - 2 routes, 40 nets touched; WNS from the stage's report, -16.2 at
+       ``dem_ready[3]`` on the sign-off constraints
+     - -24.0
+     - -56.0
+     - +5.6
+     - 0
+     - 0
+     - 19 spares used
+     - ``eco_2.rst``
+   * - ``eco_2_trial``
+     - as ``eco_2_tree``, the reset on eight spare inverters, the first beside
+       the synchronizer
+     - 3 routes, 47 nets touched and 2 released; changed paths +15.8 at SS
+     - +5.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 22 spares used
+     - ``eco_2.rst``
+   * - ``eco_2``
+     - ``c4798ce``'s scripts, working build, ``make eco-2 eco-2-views
+       THREADS=8``, then ``signoff run signoff/eco_2.toml --record`` and
+       ``make signoff-eco-2-checks``
+     - final DEF byte-identical to ``eco_2_trial``'s; SIGNOFF PASS (29
+       passed); own checks, view check, ECO tests and bad cases passed
+     - +5.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 9,540.6 of cells, 22 more spares used
+     - ``eco_2.rst``
+   * - ``close_eco_2``
+     - ``7dfbaa9``, clean clone, empty build, ``make signoff THREADS=8``, then
+       ``signoff run signoff/eco_2.toml --release -j 4`` from the checkout
+     - release 1.2, ECO 1 and ECO 2 rebuilt, ECO 2's final DEF identical to
+       ``eco_2``'s; SIGNOFF PASS for ``sched`` (28 passed), ``eco_1`` and
+       ``eco_2`` (29 passed each), ``lock`` not applicable in the clone;
+       ``--release`` on ``eco_2``: SIGNOFF PASS; own checks, view checks,
+       ECO tests and bad cases passed; 295 min
+     - +5.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 9,540.6 of cells, 22 more spares used
+     - ``eco_2.rst``
 
 The ``route_e5`` run's RTL predates commit ``9658544``, which moved the pass
 threshold select out of the first engine's cycle. Runs ``route_check``,

@@ -8,72 +8,93 @@ block at 850 MHz with five chained matching engines, 16 demand macros and 8
 schedule-store macros on an L-shaped outline, whose notch holds the crossbar
 configuration block.
 
-Two databases are built from one checkout. Release 1.2's database comes
+Four databases are built from one checkout. Release 1.2's database comes
 from `rtl/` and the flow as they were released, and `make` still rebuilds it
-exactly. ECO 1 (revision 1) is a metal-only change on that routed database:
-`OVERRUNS` and `SHORT_EPOCHS` saturate at 0xFFFF, and `ID` reads
-0x5C4E0100 + `RING_NODE`. Its logic is built from 47 spare gates already
-placed in release 1.2. Only the 108 nets that it touches, and three held
-nets that the design rules needed, are routed again. The ECO's database is
-the one to hand off as release 1.3. The interface description and the
-specification give each revision's behaviour.
+exactly. ECO 1 (revision 1, release 1.3) is a metal-only change on that routed
+database: `OVERRUNS` and `SHORT_EPOCHS` saturate at 0xFFFF, and `ID` reads
+0x5C4E0100 + `RING_NODE`, from 47 spare gates placed in release 1.2. ECO 2
+is a second metal-only change, on ECO 1's routed database. It mends two
+defects of revision 1's RTL: after two or more boundaries in one overrun
+drain a permutation of an older schedule could reach the pins, and
+`dem_ready` was still 1 in the cycle that ends at the edge at which the
+synchronized core reset clears the lanes. Its logic is 22 spare cells of
+release 1.2 (21 gates and one flop). Only the 47 nets that it touches, and
+two held nets that the design rules needed, are routed again. **ECO 2's
+database is the one to hand off.** It keeps revision 1's `ID`. The interface
+description and the specification give each revision's behaviour.
 
-A third database is the 950 MHz grade (`make GRADE=950`, configuration
-`signoff/sched_950.toml`, build folder `build/sched_950`): revision 1's
-function, pins, outline and macro places, built anew from the patched RTL
-and closed at a core clock of 1.052 ns. Its section below gives its status.
+The fourth database is the 950 MHz grade (`make GRADE=950`, configuration
+`signoff/sched_950.toml`, build folder `build/sched_950`), built anew from
+ECO 1's patched RTL and closed at a core clock of 1.052 ns. Its database
+predates ECO 2, so it still has both defects, and its work is deferred (see
+its section below).
 
-![ECO 1](runs/eco_1.png)
+![ECO 2](runs/eco_2.png)
 
-ECO 1 on release 1.2's layout: the used spare gates in red, the touched nets
-in blue, the three held nets released for the design rules in orange, free
-spares in grey.
+ECO 2 on ECO 1's layout: its spare cells in red, ECO 1's in dark grey, the
+touched nets in blue, the two held nets released for the design rules in
+orange, free spares in light grey. The chain of inverters up the west side
+carries the core reset from its synchronizer to the lanes at the top edge.
 
-**Release 1.3 (commit `d4eeed8`) is signed off.** It hands off ECO 1's
-database. Its closing run `rel_1_3`, one `make signoff THREADS=8` of the
-release commit from an empty build of a clean clone (111.7 min), rebuilt
-release 1.2's final DEF byte for byte, applied the ECO, and gave SIGNOFF
-PASS for both configurations: `signoff/sched.toml` on release 1.2's
-database (29 passed, 5 not applicable) and `signoff/eco_1.toml` on ECO 1's
-(30 passed, 4 not applicable). `signoff run --release` on the same build
-gave SIGNOFF PASS for both, with nothing open. Every own check, view check,
-record and saturation test passed on both databases. The ECO's final DEF is
-byte-identical to that of the earlier trials (`eco_1_trial`, `trial_1_3`).
-The record of the release is `runs/release_1_3.rst`, that of the change
-`runs/eco_1.rst`, the run table `runs/runs.rst`, and release 1.2's record
-`runs/release_1_2.rst`.
+**ECO 2's database is signed off.** The closing run `close_eco_2`, one `make
+signoff THREADS=8` from an empty build of a clean clone of commit `7dfbaa9`
+(exit 0 after 295 min), rebuilt release 1.2, ECO 1 and ECO 2, with ECO 2's
+final DEF byte-identical to run `eco_2`'s, and gave SIGNOFF PASS for all three
+configurations: `sched` 28 passed, `eco_1` 29 passed and `eco_2` 29 passed.
+Their `lock` check was not applicable in that clone, since it finds the locked
+limits only beside the project's own checkout. `signoff run signoff/eco_2.toml
+--release` on the same build, started from the checkout: SIGNOFF PASS, 30
+passed (`lock` and `record` among them), not applicable antenna, rebuilt,
+levels and faults, in 87 min on 4 threads, most of it beside the closing run's
+own sign-off. Every own check, the view check, the ECO tests and the
+saturation tests passed on that build, and each bad case failed as it must.
+
+Release 1.3 (commit `d4eeed8`, closing run `rel_1_3`) handed off ECO 1's
+database, signed off with SIGNOFF PASS and `--release`. Its database
+contains both defects that ECO 2 mends. The run `rebuild_eco_2` (release 1.2
+and ECO 1 from an empty build of a clean clone of `af51013`, 8 threads) gave
+release 1.2's and ECO 1's timing figures to the digit (setup +5.6 ps, hold
++5.6 ps at FF), and ECO 2 was built on it. The record of ECO 2 is `runs/eco_2.rst`, that of ECO 1
+`runs/eco_1.rst`, the run table `runs/runs.rst`, and the releases'
+records `runs/release_1_3.rst` and `runs/release_1_2.rst`.
 
 The RTL is frozen at commit `9658544`, and the outline is fixed at
 230.472 x 154.440 um (35,594 um2 of bounding box, `die_area_um2` in the
 specification's locked limits).
 
-## ECO 1 against release 1.2
+## ECO 2 against ECO 1 and release 1.2
 
-Both columns are from the closing run `rel_1_3` (commit `d4eeed8`): slack
-in ps, with the specification's 5% OCV and uncertainties, from `signoff
-run` of each configuration and the ECO's timing check (`eco/eco_1_check.tcl`,
-both modes). Release 1.2's figures equal those of its own closing run
-`rel_1_2`.
+Release 1.2's and ECO 1's columns are from the closing run `rel_1_3` (commit
+`d4eeed8`), ECO 2's from run `eco_2` (commit `c4798ce`, on the databases of
+`rebuild_eco_2`, which gave ECO 1's timing figures to the digit): slack in
+ps, with the specification's 5% OCV and uncertainties, from `signoff run`
+of each configuration and the ECO's timing check (`eco/eco_2_check.tcl`,
+both modes).
 
-| figure | release 1.2 | ECO 1 |
-| --- | --- | --- |
-| setup, `clk`, SS | +5.6 | +5.6 |
-| hold, `clk`, FF / TT / SS | +5.6 / +16.9 / +29.0 | +5.6 / +16.9 / +29.0 |
-| setup and hold, `ring_clk`, SS | +4,560.5 and +37.3 | +4,560.5 and +37.3 |
-| slew and capacitance violations | 0 | 0 |
-| cells added, removed, moved or resized | | 0 (sign-off `frozen`) |
-| spare gates used | 0 of 474 | 47 (23 NOR2, 21 NAND2, 3 INV) in 13 clusters |
-| nets rerouted | | 111 (108 touched, 3 released for the design rules), ceiling 119 |
-| layers changed | | M2 to M7 and V1 to V6 (V1's M1 enclosures); V7, M8, V8, M9 frozen |
-| equivalence | with `rtl/` | with the resynthesized patched RTL: pass |
-| power at TT, workload run | 96.87 mW | 96.87 mW |
-| wire length | 486,595 um | 487,995 um |
-| `signoff run` and `signoff run --release` | SIGNOFF PASS, both (`rel_1_3`, as in `rel_1_2`) | SIGNOFF PASS, both (`rel_1_3`) |
+| figure | release 1.2 | ECO 1 | ECO 2 |
+| --- | --- | --- | --- |
+| setup, `clk`, SS | +5.6 | +5.6 | +5.6 |
+| hold, `clk`, FF / TT / SS | +5.6 / +16.9 / +29.0 | +5.6 / +16.9 / +29.0 | +5.6 / +16.9 / +29.0 |
+| setup and hold, `ring_clk`, SS | +4,560.5 and +37.3 | +4,560.5 and +37.3 | +4,560.5 and +37.3 |
+| `dem_ready` output setup, SS | | | +16.0 (`dem_ready[1]`, from the reset synchronizer) |
+| slew and capacitance violations | 0 | 0 | 0 |
+| cells added, removed, moved or resized | | 0 (sign-off `frozen`) | 0 (sign-off `frozen`) |
+| spare cells used | none of the 790 | 47 gates (23 NOR2, 21 NAND2, 3 INV) in 13 clusters | 22 more (15 INV, 5 NOR2, one AO22, one flop) in 12 clusters |
+| nets rerouted | | 111 (108 touched, 3 released for the design rules), ceiling 119 | 49 (47 touched, 2 released), ceiling 52 |
+| layers changed | | M2 to M7 and V1 to V6 (V1's M1 enclosures); V7, M8, V8, M9 frozen | the same |
+| scan | 12,250 flops on 9 chains | the same | 12,251 flops on 9 chains, the stale flag's spare flop among them |
+| equivalence | with `rtl/` | with ECO 1's resynthesized patched RTL: pass | with ECO 2's resynthesized patched RTL: pass |
+| power at TT, workload run | 96.87 mW | 96.87 mW | 96.88 mW |
+| wire length | 486,595 um | 487,995 um | 488,410 um |
+| mutants | 90% and 95% | 90% and 95% | 90% (27 of 30) and 90% (18 of 20), the survivors those of *Test plan*, Mutants |
+| `signoff run` and `signoff run --release` | SIGNOFF PASS, both (`rel_1_3`, as in `rel_1_2`) | SIGNOFF PASS, both (`rel_1_3`) | SIGNOFF PASS (`eco_2`, `close_eco_2`); `--release`: SIGNOFF PASS (`close_eco_2`) |
 
 ## The 950 MHz grade
 
 The grade has the same function, pins, outline and macro places as release
-1.3, and closes at 1.052 ns (950.6 MHz). Its flow is release 1.3's at the
+1.3, and closes at 1.052 ns (950.6 MHz). Its database predates ECO 2, so it
+has ECO 1's function with both of the defects that ECO 2 mends, and its work
+is deferred. Its flow is release 1.3's at the
 shorter period, with three steps that only the grade runs
 (`grade/grade_950.mk`, derived in the specification's section on the grade):
 cell flavours by slack after placement, which puts SLVT on the engines' pick
@@ -92,9 +113,10 @@ SIGNOFF PASS again from a plain `signoff run` against that record (29
 passed, 5 not applicable: frozen, antenna, rebuilt, levels, faults), and from
 `signoff run --release` on the same build. Every own check, the view check and
 the abstract comparison passed on it, and each check's bad case failed.
-Release 1.4's closing run, one `make signoff` of the release commit that
-builds release 1.2, ECO 1 and the grade, is still to come, so the grade is
-not released yet.
+Release 1.4's closing run, one `make signoff` of a release commit that
+builds the grade beside the other databases, was not run, so the grade is
+not released. `make signoff` now leaves the grade out, and `make
+signoff-grade` builds and checks it alone.
 
 Figures from run `grade_950` beside release 1.3's (run `rel_1_3`), in ps,
 with the specification's 5% OCV and uncertainties:
@@ -128,9 +150,14 @@ checks, the view check and abstract figures from `make grade-check-views` and
 These are release 1.2's database, from its closing run `rel_1_2` (commit
 `df8817e`), from `signoff run` unless another source is named. The closing
 run `rel_1_3` rebuilt that database byte for byte and gave the same
-figures. ECO 1's database has the same figures except those in the table
-above and the synthesized cells of the patched RTL (51,065); its mutant
-scores are the same, 90% and 95%.
+figures. ECO 1's and ECO 2's databases have the same figures except those in
+the table above and the synthesized cells of their patched RTL (51,065 and
+51,231). ECO 2's own checks, from run `eco_2` (`make
+signoff-eco-2-checks`), gave the same clock tree (skew 68.9 ps at SS and
+40.6 ps at FF, worst tree pin 52.0 ps), SLVT share (4.7%), utilization
+(53.8%), latency bounds and floorplan note, the scan shift through all 9
+chains (12,251 flops), the four-state run, and the view check within 3.1 ps at
+every corner, each with its bad case failing.
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
@@ -170,15 +197,15 @@ The macro timing rests on the kit's typical-only register-file model, derated
 The flow runs on the installed OpenROAD, OpenROAD-flow-scripts (for
 synthesis), Yosys, Verilator, Icarus Verilog and KLayout, with the ASAP7 kit
 in `$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command,
-which the project needs and configures in `signoff/sched.toml`, `signoff/eco_1.toml`
-and `signoff/sched_950.toml`. Only its
-SIGNOFF PASS counts as signed off.
+which the project needs and configures in `signoff/sched.toml`,
+`signoff/eco_1.toml`, `signoff/eco_2.toml` and `signoff/sched_950.toml`. Only
+its SIGNOFF PASS counts as signed off.
 
 ## Commands
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants` with both configurations (the ECO's on the patched copy) beside the flow through global placement, then `signoff run --early` and the floorplan check on a legalized copy of that placement, and the own checks that need no routing on the placement itself, each with its bad case. For the 950 MHz grade, its synthesis and `signoff run --early` (with the lock) on the synthesized netlist. Every step prints its time. `.ci/run` calls it. |
+| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants` with the release's configuration and both ECOs' (on their patched copies) beside the flow through global placement, then `signoff run --early` and the floorplan check on a legalized copy of that placement, and the own checks that need no routing on the placement itself, each with its bad case. For the 950 MHz grade, its synthesis and `signoff run --early` (with the lock) on the synthesized netlist. Every step prints its time. `.ci/run` calls it. |
 | `make place` | synthesis, floorplan, power grid, scan and global placement (`make global-place`), then spare cells and timing repair into `build/sched` |
 | `make cts`, `make route`, `make eco` | clock trees; global routing, repaired against the clock nets' own routes, decaps and detailed routing; the two ECO rounds on the extracted wires and the routed timing check, which stops make on a setup, hold, slew or capacitance miss |
 | `make finish` | fill, final database and netlist, GDS |
@@ -189,7 +216,10 @@ SIGNOFF PASS counts as signed off.
 | `make eco-1` | ECO 1 on release 1.2's final database: spare gates placed by query, the touched nets routed with every other net's wires held, the ECO's database, netlist, GDS and SPEF in `build/eco_1/final`, and its timing check in both modes at SS, TT and FF, which stops make on any miss |
 | `make eco-synth`, `make eco-views` | the resynthesized patched RTL for equivalence; the ECO's hand-off views in `build/eco_1/views` |
 | `make eco-saturation`, `make eco-saturation-release`, `make eco-ring-unit` | the long saturation test on the patched RTL, the same test failing on release 1.2's RTL, and the ring unit bench at node 37 |
-| `make signoff` | rebuilds release 1.2 to GDS and its views, applies ECO 1 and builds its views, builds the 950 MHz grade and its views, runs `signoff run` with `signoff/sched.toml`, `signoff/eco_1.toml` and `signoff/sched_950.toml`, every own check with its bad case and the view check on all three, the grade's abstract comparison, and the records |
+| `make eco-2-source`, `make eco-2` | the copy of ECO 1's patched copy with `eco/eco_2.patch` in `build/eco_2/src`; ECO 2 on ECO 1's final database, by the same stages as ECO 1, into `build/eco_2/final`, with its timing check in both modes at SS, TT and FF |
+| `make eco-2-synth`, `make eco-2-views` | ECO 2's resynthesized patched RTL for equivalence; its hand-off views in `build/eco_2/views` |
+| `make eco-2-tests`, `make eco-2-tests-before` | `drain` and `ready_reset` at 5 and 4 engines on ECO 2's RTL, which must pass, and on ECO 1's RTL, which must fail on a strobe's permutation or the cut-off counts and on `dem_ready` |
+| `make signoff` | rebuilds release 1.2 to GDS and its views, applies ECO 1 and ECO 2 and builds their views, runs `signoff run` with `signoff/sched.toml`, `signoff/eco_1.toml` and `signoff/eco_2.toml`, every own check with its bad case and the view check on all three, the ECO tests, and the records. `make signoff-grade` does the same for the 950 MHz grade |
 | `make grade`, `make grade-signoff` | the 950 MHz grade to GDS and its views in `build/sched_950` on `GRADE_THREADS` (6 by default, the count that the grade's runs used); `make GRADE=950 TARGET THREADS=6` builds one stage of it; `signoff run` with `signoff/sched_950.toml` |
 | `make grade-own-checks`, `make grade-check-views`, `make check-abstract`, `make grade-records` | the own checks and the view check on the grade, with their bad cases as `-cases` targets; the grade's LEF pins and macro places against release 1.3's; the path-group tables and the layout and SLVT pictures in `build/records_950` |
 | `make own-checks`, `make own-routed-checks` | scan shift, four-state simulation, SLVT share, utilization of the L, latency bounds and floorplan note; clock tree on extracted wires |
@@ -202,7 +232,9 @@ threads (8 by default).
 on this machine: 55 min to release 1.2's final database and views, 16 min
 for the ECO stage, and the two sign-off branches beside each other until
 the end (`runs/release_1_3.rst`). `signoff run --release` then took 19.5 min
-for `sched` and 25.8 min for `eco_1`, side by side.
+for `sched` and 25.8 min for `eco_1`, side by side. `make signoff` of
+commit `7dfbaa9`, with ECO 2 (run `close_eco_2`), took 295 min on a new
+machine of this kind, its first 31 min beside a CI dry run.
 
 The closing run `rel_1_2` took 100 min at 8 threads on this 15-core, 47 GB
 machine: 8.5 min to placement, 5 min for the clock trees, 11 min for global
@@ -213,7 +245,7 @@ for `signoff run` and 22 min for the own checks, the view check and the
 records. A round that repairs takes about 25 min, since it routes every
 signal net again. A rebuild of release 1.0 on another machine of this kind
 took 241 min (`rel1_rebuild` in `runs/runs.rst`), so start a full build
-early in a session.
+early.
 
 ## Layout of the repository
 
@@ -232,7 +264,41 @@ early in a session.
 
 ## Closed and open
 
-In progress for release 1.4, the 950 MHz grade (`runs/grade_950.rst`):
+Closed by ECO 2 (`runs/eco_2.rst`):
+
+- **The two defects.** `eco/eco_2.patch` mends both in the RTL and the model.
+  The bench's new runs `drain` (the two cases of boundaries in one drain, and
+  boundaries at a drain's end) and `ready_reset` fail on ECO 1's RTL and pass
+  on ECO 2's at 5 and at 4 engines (`make eco-2-tests-before`, `make
+  eco-2-tests`). Sign-off allows twelve bench runs, so both also run at the
+  end of `pulses` and `resets`, and with the new model every core reset of
+  `resets`, `ring`, `crossing` and `saturation` checks `dem_ready` too.
+- **The layout change.** 22 spare cells of release 1.2, 47 nets touched and 2
+  held nets released, no cell added, removed, moved or resized, V7 to M9
+  untouched, equivalence with the resynthesized patched RTL. The stale flag's
+  spare flop joins a free-running clock leaf and a scan chain. The lanes take
+  the core reset from its synchronizer on a chain of eight spare inverters,
+  since the reset tree reaches them too late for `dem_ready`'s 640 ps output
+  budget. Setup and hold are ECO 1's (+5.6 ps at SS and at FF).
+- **Its sign-off.** `signoff/eco_2.toml` (the locked limits, `[frozen]` on
+  ECO 1's final database but for the flag's flop, at most 52 nets rerouted),
+  its rows in `runs/signoff.csv` from `signoff run --record` on run `eco_2`,
+  and `ci-eco-2` in CI. The closing run `close_eco_2` gave SIGNOFF PASS for
+  `sched`, `eco_1` and `eco_2`, and `--release` on `eco_2`: SIGNOFF PASS.
+
+Open after ECO 2:
+
+- **`ID`.** ECO 2 keeps revision 1's `ID`, so software cannot tell its
+  database from ECO 1's. The interface description says so.
+- **The `dem_ready` path.** Its worst output setup is +16.0 ps at SS
+  (`dem_ready[1]`), through eight spare inverters. A later layout should
+  place a low-fanout copy of the synchronized reset beside the lanes.
+- **Bench.** The first part of `drain` sees the fault only while slot 0 is
+  written between its second and third boundaries, and `ready_reset` covers
+  resets of a running core only (*Design review*, F4 and F5).
+- **The 950 MHz grade** predates ECO 2 and was not rebuilt.
+
+Deferred, the 950 MHz grade and release 1.4 (`runs/grade_950.rst`):
 
 - **Its frame.** `signoff/sched_950.toml` with the locked limits, the
   grade's design description `grade/design.json` on the patched copy, the
@@ -251,7 +317,7 @@ In progress for release 1.4, the 950 MHz grade (`runs/grade_950.rst`):
   registers. Design review rows G1 and G2 name the runs that cover them.
 - **Sign-off of the grade's database.** See the status above.
 
-Open for release 1.4:
+Open for release 1.4, deferred:
 
 - **The closing run.** Run `grade_950` built the grade from two commits:
   `a1d0178` to detailed routing and `1e5c942`, which starts an ECO round only
@@ -259,11 +325,11 @@ Open for release 1.4:
   it. Release 1.4 needs one `make signoff` of its release commit from an
   empty build, with release 1.2's and ECO 1's final DEFs byte-identical to
   `rel_1_3`'s, then `signoff run --release` on all three configurations and
-  `runs/release_1_4.rst`. That run takes about two hours, and was not started
-  in this session. A check run `rebuild_1_4` (commit `d94580a`, clean clone,
+  `runs/release_1_4.rst`. That run takes about two to five hours, and was not
+  run. A check run `rebuild_1_4` (commit `d94580a`, clean clone,
   `make finish` then `make eco-1`, 8 threads) already rebuilt release 1.2's
   final DEF (59 min) and ECO 1's final DEF byte-identical to `rel_1_3`'s
-  after this session's flow changes; it was stopped in the ECO's timing
+  after the grade's flow changes; it was stopped in the ECO's timing
   check, after the DEF comparison.
 - **Hold at FF.** The grade's hold is +4.3 ps at FF after routing. It passes
   with the 8 ps of hold uncertainty inside it. The ECO round no longer starts
